@@ -1,0 +1,72 @@
+# Tool commands and their project recipes
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR ?= $(abspath $(TOOLS_DIR)/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+THREADS ?= 4
+
+# commands
+SYNTH_CMD ?= gatesyn
+SIM_CMD ?= poppy sim
+VERILATE_CMD ?= poppy verilate
+EQUIV_CMD ?= eqcheck
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+export OPENROAD_EXE
+
+# kit views that the equivalence check reads
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_LIBS ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach size,256x64 512x64 512x32,$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+
+# sources, with the package first
+RTL_FILES := rtl/pcl_pkg.sv $(filter-out rtl/pcl_pkg.sv,$(patsubst $(PROJECT_DIR)/%,%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))))
+SDC_FILES := $(wildcard $(PROJECT_DIR)/constraints/*/*.sdc)
+SYNTH_LEVELS := pcl_engine stewartia_pcl
+
+.PHONY: synth equiv $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix equiv-,$(SYNTH_LEVELS))
+
+synth: $(addprefix synth-,$(SYNTH_LEVELS))
+equiv: equiv-pcl_engine
+
+$(addprefix synth-,$(SYNTH_LEVELS)): synth-%: $(BUILD_DIR)/synth/%/synth.v
+
+# synthesis of one level, with its log beside the netlist
+$(BUILD_DIR)/synth/%/synth.v: $(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) $(SDC_FILES) $(TOOLS_DIR)/synth.tcl
+	@echo "synth: $* from $(words $(RTL_FILES)) RTL files"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cd $(PROJECT_DIR) && { $(SYNTH_CMD) $(abspath $(TOOLS_DIR))/synth.tcl $* $(@D) $(THREADS) $(RTL_FILES) 2>&1; \
+	  echo $$? > $(@D)/synth.status; } | tee $(@D)/synth.log
+	@test "$$(cat $(@D)/synth.status)" = 0 || { echo "synth: $* FAILED, see $(@D)/synth.log"; rm -f $@; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log || true
+	@echo "synth: $* done, $@"
+
+# Equivalence of a synthesized level with its RTL. The checker refuses inputs reached through a
+# symbolic link or lying in its own folder, so it runs in the real path with copies one folder below.
+# The kit has no flop with a set pin, so a register that resets to 1 stores its complement behind
+# a clear, and the pulse rule on clears cannot pair it. That rule is off, which leaves glitches on
+# clocks and resets to the timing checks.
+$(addprefix equiv-,$(SYNTH_LEVELS)): equiv-%: $(BUILD_DIR)/synth/%/synth.v
+	@echo "equiv: $* netlist against its RTL"
+	@work=$$(realpath $(BUILD_DIR))/synth/$*/equiv; \
+	rm -rf $$work && mkdir -p $$work/in && \
+	cp -r $(<D)/synth.v $(<D)/reference.v $(<D)/reference.v.boxes $(<D)/stages $$work/in/ && \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/synth.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$*'"; \
+	  echo "verilog_design2_top: '$*'"; \
+	  echo "liberty_files: [$$(realpath $(EQUIV_LIBS) | sed "s/.*/'&'/" | paste -sd, -)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "control_rule: off"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $$work/job.yaml && \
+	cd $$work && $(EQUIV_CMD) --config job.yaml; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "equiv: $* PASS"; else echo "equiv: $* FAILED (exit $$status), see $$work/eqcheck.log"; exit 1; fi
