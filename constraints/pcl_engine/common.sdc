@@ -1,0 +1,24 @@
+# Engine partition, shared by every mode
+
+# clock
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test straps of this mode
+set_case_analysis $test_mode_value [get_ports test_mode]
+set_case_analysis $scan_en_value [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# port delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set from_clock [at_mean_arrival clk]
