@@ -63,6 +63,32 @@ package pcl_pkg;
   localparam int RULE_ACTION_LSB = 24;
   localparam int RULE_COUNTER_LSB = 40;
 
+  // engine slot context
+  typedef struct packed {
+    logic busy;
+    logic bubble;
+    logic mine;
+    logic [1:0] opcode;
+    logic [2:0] unit;
+    logic [8:0] index;
+    logic alive;
+    logic found;
+    logic [7:0] pointer;
+  } context_t;
+
+  // engine units on the ring
+  localparam logic [2:0] RING_UNIT_RULE = 3'd4;
+  localparam logic [2:0] RING_UNIT_RANGE = 3'd5;
+  localparam logic [2:0] RING_UNIT_CONTROL = 3'd6;
+
+  // engine control register
+  localparam int CONTROL_ENABLE_BIT = 16;
+
+  // range comparator register
+  localparam int RANGE_HIGH_LSB = 16;
+  localparam int RANGE_SELECT_BIT = 32;
+  localparam int RANGE_MAX_COUNT = 64;
+
   // fixed header-to-result latency in cycles
   localparam int LATENCY = 48;
 
