@@ -1,0 +1,77 @@
+# STEWARTIA-PCL top level
+
+export DESIGN_NAME = stewartia_pcl
+export DESIGN_NICKNAME = stewartia_pcl
+export PLATFORM = ihp-sg13g2
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+BUILD_ROOT ?= $(PROJECT_ROOT)/build
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(BUILD_ROOT)/synth/stewartia_pcl/synth.v
+MODE_SDC ?= $(PROJECT_ROOT)/constraints/stewartia_pcl/func.sdc
+
+# Read the mode SDC through a one-line file, because the flow copies SDC_FILE
+# away from the shared files that the mode SDC sources beside itself
+SDC_WRAPPER := $(BUILD_ROOT)/pnr/stewartia_pcl/func_wrapper.sdc
+$(shell mkdir -p $(dir $(SDC_WRAPPER)) && echo "source $(MODE_SDC)" > $(SDC_WRAPPER))
+export SDC_FILE ?= $(SDC_WRAPPER)
+
+# Engine partition views
+ENGINE_RESULTS ?= $(BUILD_ROOT)/pnr/pcl_engine/results/ihp-sg13g2/pcl_engine/base
+ENGINE_LEF ?= $(ENGINE_RESULTS)/pcl_engine.lef
+ENGINE_SLOW_LIB ?= $(ENGINE_RESULTS)/pcl_engine_slow.lib
+ENGINE_FAST_LIB ?= $(ENGINE_RESULTS)/pcl_engine_fast.lib
+
+# Hit-counter memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+COUNTER_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(COUNTER_SRAM).lef $(ENGINE_LEF)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(COUNTER_SRAM).gds
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(COUNTER_SRAM)_slow_1p08V_125C.lib \
+                        $(ENGINE_SLOW_LIB)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(COUNTER_SRAM)_fast_1p32V_m55C.lib \
+                        $(ENGINE_FAST_LIB)
+
+# Floorplan
+# Two rows of two partitions around the spine. The partition outline is the
+# engine layout's. The channel is 52 Metal2 tracks (at most 25 um) and the spine
+# 106 rows (957 Metal3 tracks). The partition width and the channel are multiples
+# of 0.48 um, so mirrored partitions keep their pins on the vertical tracks.
+# Block 2825.28 x 2342.34 um (6.62 mm2, 1.21:1).
+export PARTITION_WIDTH = 1400.16
+export PARTITION_HEIGHT = 970.20
+export CHANNEL_WIDTH = 24.96
+export SPINE_HEIGHT = 401.94
+BLOCK_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 2 * $(PARTITION_WIDTH) + $(CHANNEL_WIDTH) }')
+BLOCK_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", 2 * $(PARTITION_HEIGHT) + $(SPINE_HEIGHT) }')
+export DIE_AREA = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
+export CORE_AREA = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export COUNTER_HALO = 15 5
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
+export MACRO_PLACE_HALO = 0 0
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Ports
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60

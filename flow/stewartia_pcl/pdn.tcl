@@ -1,0 +1,34 @@
+# Top-level power grid
+
+# Connect supplies, the memory array supply to VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the spine and channel grid, with TopMetal2 over the whole block as the block pins.
+# The spine has no Metal5 straps: Metal5 runs parallel to the rails here, so it would
+# carry no rail current and would cost signal tracks where the spine is shortest of them.
+define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid top -layer TopMetal2 -width 4.0 -pitch 50.0 -offset 10.0
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# Join the partition TopMetal1 supply pins from the TopMetal2 straps
+define_pdn_grid -name partition -macro -cells pcl_engine -halo {1 1 1 1}
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# Cross the counter memories' Metal4 supply pins with Metal5 straps.
+# A 25.2 um pitch puts a VDD strap over the short VDD! pins (38.8 um) in either orientation.
+define_pdn_grid -name counter -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist -halo {2 2 2 2}
+add_pdn_stripe -grid counter -layer Metal5 -width 2.0 -pitch 25.2 -offset 4.0 -spacing 10.6
+add_pdn_stripe -grid counter -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid counter -layers {Metal4 Metal5}
+add_pdn_connect -grid counter -layers {Metal5 TopMetal1}
+add_pdn_connect -grid counter -layers {TopMetal1 TopMetal2}

@@ -1,0 +1,4 @@
+# Placed DEF for pictures and early checks
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
