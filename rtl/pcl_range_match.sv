@@ -3,7 +3,7 @@
 module pcl_range_match
   import pcl_pkg::*;
 #(
-  parameter int RANGE_COUNT = 64
+  parameter int RANGE_COUNT = 48
 ) (
   input  logic clk,
   input  logic rst_n,
