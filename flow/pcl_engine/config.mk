@@ -1,0 +1,64 @@
+# Engine partition layout
+
+export DESIGN_NAME = pcl_engine
+export DESIGN_NICKNAME = pcl_engine
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_DIR)/flow/pcl_engine
+HOOK_DIR := $(PROJECT_DIR)/flow/scripts
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export WORK_HOME ?= $(PROJECT_DIR)/build/pnr/pcl_engine
+export NUM_CORES ?= 4
+
+# Netlist and constraints
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/pcl_engine/synth.v
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints/pcl_engine
+export SDC_FILE ?= $(LEVEL_DIR)/flow.sdc
+
+# Libraries at both corners, SRAM views included
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export CORNERS = slow fast
+
+# Floorplan
+# The outline holds the synthesized cells at 62% of the core that the SRAMs
+# and their halos leave free. Synthesis gives 330,595 um2 of cells, and the
+# scan swap adds 14.515 um2 to each of 4,165 flops, 391,051 um2 in all.
+# At 62% that needs 630,727 um2 free. The five SRAMs take 522,825 um2 and
+# their halos 180,965 um2, so the core needs about 1,334,500 um2.
+# The column sets the core height. The SRAMs are 666.46 um tall, their halos
+# and gaps take 225 um (5 above bank 0, 80 in each shared band, 10 between
+# back-to-back macros twice, 40 under the rule bank), the two shared bands
+# 15.12 um each, and the south band 24.26 um. Snapping each macro to a row
+# boundary takes the rest of 253 rows (956.34 um), so the core is 1,394.88 um
+# wide (2,906 sites), which gives 62.05%. Ports need only a few microns
+# outside the core.
+export DIE_AREA = 0 0 1404.48 970.20
+export CORE_AREA = 4.80 7.56 1399.68 963.90
+export FLOORPLAN_SETTINGS = $(LEVEL_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(HOOK_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(HOOK_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(HOOK_DIR)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macro_column.tcl
+# The column script draws its own halos, so the macro placer adds none
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(HOOK_DIR)/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/read_registers.tcl
+export PLACE_DENSITY = 0.70
+# Timing-driven placement is off on this kit once scan flops are in
+export GPL_TIMING_DRIVEN = 0
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,56 @@
+# Engine partition floorplan plan
+
+# SRAM column on the west core edge, listed from north to south.
+# Each entry: master pattern, index among that master's instances in
+# dictionary order of their paths, orientation, space above (um).
+# Banks 0 and 1 share one logic band, banks 2 and 3 another. A shared band
+# is 40 um of halo on each pin edge plus four rows (15.12 um) of cells.
+# Back-to-back macros keep 10 um between them, covered by their halos.
+set ::macro_edge west
+set ::macro_column {
+  {RM_IHPSG13_1P_256x64_* 0 R0 5.0}
+  {RM_IHPSG13_1P_256x64_* 1 MX 95.12}
+  {RM_IHPSG13_1P_256x64_* 2 R0 10.0}
+  {RM_IHPSG13_1P_256x64_* 3 MX 95.12}
+  {RM_IHPSG13_1P_512x64_* 0 R0 10.0}
+}
+
+# Halo on the pin edge and on the other three edges (um)
+set ::macro_halo_pin 40.0
+set ::macro_halo_side 5.0
+
+# All ports on the south edge, clk at its middle. Groups on each side are
+# listed from the middle outwards, and bits ascend from west to east.
+set ::pin_edge south
+set ::pin_layer Metal4
+set ::pin_pitch 1.92
+set ::pin_group_gap 15.36
+set ::pin_centre clk
+set ::pin_groups_west {
+  {rst_n test_mode scan_en scan_in*}
+  {result_valid result_hit result_rule* result_data*}
+}
+set ::pin_groups_east {
+  {scan_out*}
+  {key_valid key_cfg key_data*}
+  {ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
+}
+
+# Scan chains, stitched by location after the first global placement
+set ::scan_chain_count 2
+set ::scan_in_port scan_in
+set ::scan_out_port scan_out
+set ::scan_enable_port scan_en
+
+# Targets held by the floorplan check. Placement adds repair buffers and the
+# scan enable tree to the synthesized cells, so the band is wider above 62%.
+set ::utilization_target 62.0
+set ::utilization_band {56.0 70.0}
+set ::top_signal_layer Metal5
+set ::supply_pin_layer TopMetal1
+
+# Registers that sample these masters' read data are moved under their pins
+# after global placement. The rule bank's 6.4 ns read leaves too little for
+# the wire. The trie banks read in 5.15 ns, and their node registers stay where
+# the placer puts them, because a shared band of four rows cannot hold 128.
+set ::read_register_masters {RM_IHPSG13_1P_512x64_*}
