@@ -1,0 +1,215 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it, and again after the changes to the tries, the hit counters, the ring and
+the reset. Each finding below is a concrete case that fails, worked through the
+plan. The table keeps the case, its severity, the fix and the test or run that
+covers it. Cycle numbers in the fixes count from the cycle P in which the
+header is on the port, as in the specification (section Pipeline).
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A write to engine 0's root word, then a lookup 4 cycles later. The
+       lookup is delayed to the next parity and reads the root before the
+       bubble writes it. Moving the write earlier breaks the lookup before it,
+       and the serial ring reaches the later engines too late for a write per
+       level.
+     - high
+     - The ordering rule is stated as it stands. A lookup before the write
+       sees the old word, one 8 or more cycles after sees the new word, and one
+       4 to 7 cycles after may see either. Tables are updated
+       make-before-break. Comparator, default-action and byte-select writes
+       stay in header order.
+     - Bench case: write followed by lookups 4, 5, 6, 7 and 8 cycles later,
+       with both issue delays, the model accepting either outcome only inside
+       the window.
+   * - 2
+     - A write to u_engine2's rule bank passes all four engines. They are one
+       netlist with no pin that differs, so all four take it or none does.
+     - high
+     - A hop count in the message, decremented by each engine. The engine that
+       sees 0 takes the message.
+     - Bench case: the same address written in each engine with different
+       data, then read back from all four.
+   * - 3
+     - Two rule-bank writes to engine 0, 4 cycles apart. The second message
+       overwrites the first in the ring register before the first executes.
+       Queueing the waiting messages would take about 800 flip-flops.
+     - medium
+     - The ring node copies each message into the context of its bubble, which
+       a configuration slot leaves free. Sequence counts pair messages with
+       bubbles.
+     - Bench case: back-to-back configuration writes to one bank of one
+       engine, then reads of all words.
+   * - 4
+     - A leaf bitmap with base and popcount gives each leaf bit a separate
+       group. A "source any" rule filled 16 groups, and nine such rules needed
+       144 of the 128 groups.
+     - medium
+     - Each node has a mark bit and a mark pointer. The nodes of an expanded
+       prefix share one pointer.
+     - Bench case: a database of nine "source any" rules with different
+       destinations, plus /0, /4, /7 and /32 prefixes in both tries.
+   * - 5
+     - R1 is 10/8 from 1/8, TCP, action A. R2 is 10/8 from any, any protocol,
+       action B. A UDP packet from 1.2.3.4 to 10.1.1.1 ends in the group of
+       1/8, which held only R1, and gets the default action instead of B.
+     - medium
+     - Rules of less specific prefixes are copied into each deeper group in
+       both dimensions, in priority order. The reference model builds the
+       groups and rejects a group of more than four rules.
+     - Bench case: this packet and database. Reference model check that
+       rejects an overfull group.
+   * - 6
+     - The database holds only 10.0.0.0/8. A packet to 192.168.1.1 stops at
+       level 0 with nothing marked, yet the schedule reads bank 2 and the rule
+       bank at a stale address.
+     - medium
+     - A found flag travels with the walk. Without a mark no further table is
+       read, and the engine returns its default action with hit 0.
+     - Bench cases: lookups that miss the destination trie, and lookups that
+       hit it but miss the source trie.
+   * - 7
+     - A counter read in a delayed slot reaches the port late. Read at a fixed
+       cycle instead, it collides with a lookup's write-back on the single
+       port.
+     - medium
+     - Lookups update their counter from P+45+d to P+47+d, and configuration
+       accesses run at P+45 and P+47 whatever d is. Counters saturate.
+     - Bench run: counters read and cleared in mid-traffic, with back-to-back
+       hits on one rule.
+   * - 8
+     - Four 512x32 counters in one row are 1,667 um long, more than the east
+       half of the spine. The row crosses the centre, where the clock tree
+       arrives, and leaves 497 Metal3 tracks for about 790 nets.
+     - medium
+     - Each counter sits in front of its engine, two in each half of the
+       spine, with its pins toward the engine. The middle and both ends of the
+       spine stay free.
+     - First top floorplan, global-route congestion report with the track
+       count at the busiest cut.
+   * - 9
+     - A 1,350 x 940 um partition less five SRAMs and their 40 um pin-edge
+       halos holds 0.34 mm2 of cells at 62%, against 0.39 mm2 needed.
+     - medium
+     - Partitions of about 1,390 x 970 um in a block of about 2,805 x 2,340 um.
+       Lookup state moves with the lookup in about 14 contexts and is not
+       shifted each cycle.
+     - First synthesis cell area, and the utilization check at the first
+       placement.
+   * - 10
+     - The kit's slow Liberty gives about 1.05 ns of hold on A_DIN and A_BM
+       and about 1.0 ns on A_ADDR, above the planned 0.9 ns. A write-data
+       flip-flop is then 0.5 ns short even with the SRAM clock advance, which
+       costs about one delay cell per pin, 1.6% of an engine's cell area.
+     - medium
+     - The budget is 1.1 ns at slow and 0.45 ns at fast. Write data that is
+       stable through each write edge may move its hold check by one cycle,
+       with a written reason and an assertion. Delay cells are budgeted per
+       SRAM pin group.
+     - Hold-buffer area check at each level and flat, and the bench assertion
+       on stable write data.
+   * - 11
+     - An SRAM clock 0.3 ns early in u_engine0 and a register 0.27 ns late in
+       u_engine2 give 0.57 ns of the 0.6 ns skew limit.
+     - medium
+     - Skew is measured flat over flip-flops and clock gates. The SRAM clock
+       pins form an offset group with a window of 0.3 ns plus or minus 0.1 ns,
+       reported beside it.
+     - Flat clock report at the slow and fast corners.
+   * - 12
+     - rst_n falls while a hit-counter write is in flight. The enable and
+       address registers clear inside the SRAM's setup and hold window, so the
+       word is partly written or written at a mixed address.
+     - medium
+     - Registers that drive SRAM enables and addresses take the reset
+       synchronously. The word of an interrupted write and the hits in flight
+       are lost, as the interface description states.
+     - Bench case: reset asserted at each phase of a counter update and of a
+       table write, then the other words read back.
+   * - 13
+     - rst_n rises 50 ps before an edge. The synchronizer releases on that
+       edge or the next, so the header at the end of the hold-off is accepted
+       in one case and dropped in the other.
+     - medium
+     - One synchronizer in the top, and one retiming register in each engine,
+       so the levels leave reset together. The interface description gives the
+       first edge at which a header is always accepted and the one edge at
+       which acceptance is free.
+     - Bench case: resets of minimum length, alone and in mid-traffic, with a
+       header at the free edge and at the first accepted edge.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - A /30 destination prefix. A level-7 node stands for 28 bits, and its
+       children would need a ninth level, so no prefix longer than /28 can be
+       matched in either trie.
+     - high
+     - At levels 7 and 15 a set child bit gives child base plus popcount
+       directly as the pointer (a source root or a rule group). It wins over
+       the mark of the same node.
+     - Bench case: /28, /29, /31 and /32 prefixes under one level-7 node in
+       both tries, with lookups that hit each of them.
+   * - 15
+     - Set pruning copies a rule into several groups. The hit counter was
+       addressed by the rule's word address, so the hits of one rule were
+       spread over the counters of its copies.
+     - medium
+     - A 9-bit counter number in the rule word, shared by all copies and
+       returned on result_rule, addresses the counter.
+     - Bench case: one rule hit through several of its copies, then one
+       counter read that returns the total.
+   * - 16
+     - A write to a top register sends no ring message, but its slot still
+       passes the engines as a bubble. The next engine write pairs with the
+       wrong bubble.
+     - high
+     - Each configuration packet sends exactly one ring message, a no-op for
+       top and reserved targets. Each engine counts all messages and all
+       bubbles.
+     - Bench case: top, reserved and engine writes interleaved, then all
+       written words read back and the ring error bit checked.
+   * - 17
+     - Reset assertion reaches the SRAM control registers asynchronously
+       and can corrupt a word other than the
+       one being written.
+     - medium
+     - Outside test_mode both assertion and release pass through both
+       synchronizer flip-flops as data, with no asynchronous clear, and all
+       functional logic uses the synchronizer's output. Each engine registers
+       it once more.
+     - Bench case: reset asserted in each cycle of a counter update and of a
+       table write. Sign-off clock-domain crossing check on the reset paths.
+   * - 18
+     - A counter is read, hits arrive, and then the counter is cleared. The
+       hits between the read and the clear are lost.
+     - medium
+     - A counter write is a read-and-clear. It reads at P+45, writes 0 at
+       P+47 and returns the old count.
+     - Bench case: counters cleared in mid-traffic with hits on them in the
+       cycles around the access, the returned and later counts adding up to the
+       hits sent.

@@ -1,0 +1,647 @@
+===========================
+STEWARTIA-PCL specification
+===========================
+
+Design
+======
+
+STEWARTIA-PCL is the five-tuple packet classifier of the branch-office router
+chip. It looks up each packet in four rule databases at once (ingress ACL,
+egress ACL, QoS and policy routing) and returns one 16-bit action from each.
+It accepts one header every 4 cycles of the 130 MHz clock, which is
+32.5 million packets per second and line rate for the chip's two 10GbE ports.
+Each answer leaves the block 48 cycles after its header arrived, whatever the
+traffic. The block also carries the MAC cluster's 264-bit descriptor bus to the
+traffic manager through two register stages.
+
+The block is built on IHP SG13G2 in two levels. The top level composes the
+keys, issues them, relays configuration, merges the results and counts hits.
+One engine partition, hardened once and placed four times, performs the
+lookups. Engine k serves database k.
+
+============  ==============  =============================  =========================================
+Level         Module          Instances                      Contents
+============  ==============  =============================  =========================================
+top           stewartia_pcl   1                              header input, key composer, issue stage,
+                                                             configuration master, merge, hit counters,
+                                                             pass-through
+partition     pcl_engine      u_engine0 to u_engine3         four trie banks, range comparators,
+                                                             rule bank, ring node
+============  ==============  =============================  =========================================
+
+============  ================
+Engine        Database
+============  ================
+u_engine0     ingress ACL
+u_engine1     egress ACL
+u_engine2     QoS
+u_engine3     policy routing
+============  ================
+
+The ports, register formats and the rules that you can observe at the ports
+are given in the interface description.
+
+Normal operation
+================
+
+You present a header on the header port for one cycle. A lookup header carries
+a 40-byte window of the packet, normally starting at the IPv4 header. The key
+composer picks 13 bytes out of the window for each database, giving a 104-bit
+key of source address, destination address, source port, destination port and
+protocol. The byte positions are configuration registers, and their reset
+values select the standard five-tuple offsets. The composer uses fixed
+offsets and does not read the IPv4 header length.
+
+The four keys go to the four engines in the same cycle. Each engine walks its
+destination trie with the destination address, walks the source trie that
+hangs from the deepest matching destination prefix, reads the group of up to
+four rules that the source walk names, and returns the action of the first rule
+that matches. A packet that matches no rule gets the engine's default action.
+The top aligns the four actions with the header's tag and type, drives the
+result port, and increments the hit counter of each rule that matched.
+
+Configuration uses the same header port. A configuration packet takes a packet
+slot like a lookup, and its result (an acknowledgement or the read data) comes
+back on the result port at the same latency. Headers must be at least 4 cycles
+apart. One that comes sooner is dropped and counted.
+
+Pipeline
+========
+
+The cycles below are counted from P, the cycle in which a header is on the
+port. The issue delay d is 0 or 1 (see Issue rule). S = P+2+d is the slot, the
+cycle in which the key is on the engine ports, and E = P+3+d is the cycle in
+which the engine's key register holds it. Each step in the table is registered
+at the end of the cycle given.
+
+===================  ============================================================
+Cycle                Step
+===================  ============================================================
+P                    header input register
+P+1                  key registers (byte select), ring output register,
+                     byte-select and status accesses
+S = P+2+d            key on the engine ports
+E = P+3+d            engine key register, enable sampled
+E+2l                 read of trie level l (0 to 15) captured by bank l/4
+E+2l+1               node word of level l registered at the read-data pins
+E+8                  range match vector
+E+32+2i              read of rule i (0 to 3) of the group captured
+E+40                 engine result register
+E+41 = P+44+d        engine result on the engine ports, merge register
+P+45+d               hit-counter read of a lookup captured
+P+46+d               hit-counter read data registered
+P+47+d               incremented count captured
+P+47                 result port register
+P+48                 result on the port
+===================  ============================================================
+
+Levels 0 to 7 form the destination trie (banks 0 and 1) and levels 8 to 15
+the source trie (banks 2 and 3). Each trie level takes 2 cycles. In the first
+the bank reads the node word, and the word is registered right at the
+read-data pins. In the second the next address is formed from the registered
+word (mask, popcount, add) and captured by the bank at the end of the same
+cycle. The four rules of a group are read at the same 2-cycle spacing and
+checked as they arrive. The range comparison runs at E+8, after the ring has
+reached the farthest engine, so that comparator writes take effect at a single
+stage. Ports and protocol travel with the lookup until then and the match
+vector after it.
+
+The merge registers the engine results at the end of P+44+d and removes d, so
+all later stages are at fixed cycles. The 48 cycles leave one spare cycle
+against the 49 that the forwarding pipeline accepts.
+
+Issue rule
+----------
+
+A lookup reads each trie bank on four alternate cycles, so it holds a bank for
+7 cycles and two lookups can share the bank on opposite cycle parities. The
+rule bank is used in the same pattern. Headers can arrive on any cycle, so the
+issue stage delays a packet by one cycle when it would otherwise share parity
+with a recent slot. With S_last the previous slot, d is 1 when P+2-S_last is
+even and less than 8, and 0 otherwise. The same slot is given to all four
+engines.
+
+Because accepted headers are at least 4 cycles apart, P+2-S_last is at least 3,
+and it is 3 only when the previous slot was delayed. Consecutive slots are
+therefore 3, 5, 7, or 8 and more cycles apart. A gap of 3 is always followed by
+a gap of at least 5, so any two slots that are not neighbours are at least 8
+cycles apart. A bank therefore holds at most two lookups at a time, on opposite
+parities.
+
+Lookup
+======
+
+Tries
+-----
+
+Each trie has a stride of 4 bits. A node is one 64-bit word with a 16-bit child
+bitmap, an 8-bit child base, a mark bit and an 8-bit mark pointer. Child n of a
+node exists when bit n of the bitmap is set, and it is word child_base plus the
+number of set bitmap bits below n (modulo 256) of the bank that holds the next
+level. The mark says that a prefix ends at the node, and the mark pointer names
+what that prefix leads to. The destination nibble of level j is destination
+address bits 31-4j down to 28-4j, and the source nibble of level 8+j is taken
+from the source address in the same way.
+
+The node fields sit in read-data bits 20 to 52. Bitmap and base lie in bits 20
+to 43, which the SRAM places within about 160 um of its address pins in the
+middle of the macro, so the next-address logic stays short.
+
+Walk
+----
+
+The destination walk starts at word 0 of bank 0 and visits levels 0 to 7.
+
+1. At each node, a set mark loads the node's mark pointer into the walk's
+   pointer and sets its found flag. A deeper mark overwrites a shallower one.
+2. If the bitmap bit of the level's nibble is set, the walk goes on to the
+   child.
+3. At the last level of a trie (level 7 or 15) a set child bit does not lead
+   to another node. The child address itself becomes the pointer and the
+   found flag is set. This pointer wins over the mark of the same node.
+4. If the bitmap bit is clear, the walk ends. The remaining levels of that trie
+   pass in the schedule without reading their banks.
+
+If the destination walk found a pointer, the source walk starts at bank 2,
+word dst_ptr, and visits levels 8 to 15 under the same rules. If the source
+walk found a pointer, its low 7 bits name a rule group g, and the rule bank
+reads words 4g to 4g+3. The first valid rule that matches gives the action.
+
+A lookup that finds no pointer in the destination trie reads neither the source
+trie nor the rule bank, and one that finds none in the source trie does not
+read the rule bank. Both return the default action with the hit flag clear, as
+does a lookup whose rules all fail. An engine whose enable bit is clear reads
+no bank at all and returns its default action.
+
+Prefixes and set pruning
+------------------------
+
+A prefix of length p is stored at level ceil(p/4) of its trie. A length that is
+not a multiple of 4 is expanded to the next multiple, and the marked nodes of
+one expansion can share a mark pointer. A /0 prefix is the mark of the root.
+Prefixes of 29 to 32 bits end below level 7 (or 15), where there is no node, so
+they are stored as child bits of a level-7 (or level-15) node and take the
+child address as their pointer. A /29 to /31 prefix therefore needs 8 to 2
+consecutive pointers, each leading to a separate source root or rule group.
+
+Set pruning copies the rules of less specific prefixes into each more specific
+group that it covers, in priority order, in both dimensions. A source trie
+holds the rules of less specific destination prefixes besides those of its
+destination prefix, and a rule group holds the rules of less specific source
+prefixes. The walk then does not backtrack. The copies of one rule share its
+counter number, so the rule's hits are counted in one counter whichever copy
+matched.
+
+A group holds four rules. A database that needs more than four in any group
+cannot be loaded, and the reference model rejects it when it builds the
+groups. The tables hold 256 nodes per bank and 128 groups.
+
+Range comparators
+-----------------
+
+Each engine has RANGE_COUNT comparators, a parameter of pcl_engine that is set
+within 8 to 64 after the first synthesis (48 to start). Each comparator holds
+an inclusive low and high bound and selects the source or the destination
+port. All are compared at once into a match vector, and a rule refers to
+comparators by number. Changing RANGE_COUNT moves rule capacity, not
+throughput.
+
+Configuration
+=============
+
+Ring
+----
+
+The engines are one netlist with no identity pin, so the top reaches them
+through a ring that runs from the top through u_engine0, u_engine1, u_engine2
+and u_engine3 back to the top. Each engine has one ring register. A message
+carries a hop count that the top sets to the target engine's number. Each
+engine passes the message on with the hop count decremented (modulo 4), and the
+engine that receives it with a count of 0 executes it. The message returns to
+the top with its count back at the start value, and the top checks that it
+equals the message sent.
+
+Each configuration packet sends exactly one message, also when it addresses
+the top, a reserved target or a reserved unit. Those send a no-op. The top
+loads its ring output register at the end of P+1, engine k drives the message
+on its ring output during P+3+k, and the top registers the returned message at
+the end of P+6.
+
+Bubbles
+-------
+
+The slot of a configuration packet carries no lookup. It passes through all
+four engines as a bubble marked by key_cfg, with the context registers of a
+lookup left free. Engine k sees the message k-d cycles after the bubble enters
+it, which is from 1 cycle before to 3 cycles after. Each engine counts the
+messages and the bubbles with 2-bit sequence counts, pairs message n with
+bubble n, and copies the message into the bubble's context. The bubble then
+carries it to the stage where the access executes. Because each engine counts
+all messages and all bubbles, the counts stay in step whichever engine the
+packets address.
+
+Where accesses execute
+----------------------
+
+Each access executes at a fixed stage of its slot, registered at the end of
+the cycle given below. A read's data joins the engine result of the same slot
+and returns with the results.
+
+=========================  ========  ==============================
+Access                     Level     Cycle
+=========================  ========  ==============================
+byte select                top       P+1
+status                     top       P+1
+hit counter, read          top       P+45
+hit counter, zero written  top       P+47
+engine enable, write       engine    E+4
+range comparator           engine    E+8
+trie bank b                engine    E+8b+6
+rule bank                  engine    E+38
+default action, write      engine    E+40
+engine control, read       engine    E+40
+=========================  ========  ==============================
+
+A trie-bank or rule-bank access takes the last of the bubble's four cycles in
+that bank. For a trie bank this is the first cycle at which the message has
+surely arrived in all engines. For the rule bank an earlier cycle would let a
+lookup whose slot came 3 or 5 cycles before the write read its later rules
+after the write. Lookups interleave in each bank, so a table write cannot fall between
+two slots in all cases. The outcome for the lookups around a write is given in
+the interface description (section Ordering). Update tables make-before-break
+and write the pointer that links a new subtree last, so that a lookup inside
+the order-free window sees a consistent walk either way.
+
+Hit counters
+------------
+
+Each database has a 512x32 hit-counter SRAM in the top, addressed by the
+counter number of the matching rule. A lookup hit is counted by a
+read-modify-write from P+45+d to P+47+d. Slots are at least 3 cycles apart, so
+the next read of the same counter comes after the write, and back-to-back hits
+on one rule count correctly. A configuration access runs at P+45 and P+47 for
+any d. The previous header's write is captured by P+44 at the latest and the
+next header's read no earlier than P+49, so the single port cannot collide. A
+counter write reads the old count and clears it in the same access, so no hit
+is lost between a read and a clear.
+
+Reset and test
+==============
+
+Reset
+-----
+
+rst_n is asynchronous and active low. It is synchronized once in the top by
+pcl_reset_sync, two flip-flops without asynchronous clear. Assertion and
+release both pass through the two stages as data, and all functional registers
+of the top use the synchronizer's output. Each engine registers that reset once
+more at its port and uses the registered copy, so all levels leave reset on
+fixed cycles relative to each other and the sequence counts start together.
+Registers that drive SRAM enables and addresses take the reset synchronously,
+so a reset does not cut a write short inside the SRAM's setup and hold window.
+After the top leaves reset it drops headers for 4 more cycles, by which time
+all engines are out of reset.
+
+There is one clock and one reset, so a reset always resets the whole block.
+The minimum length, what a reset clears and the first header that is accepted
+afterwards are given in the interface description (section Reset).
+
+Test modes
+----------
+
+===============  =========  =======  ===============================
+Mode             test_mode  scan_en  Clock
+===============  =========  =======  ===============================
+func             0          0        functional clock
+scan_shift       1          1        tester clock, same pin
+scan_capture     1          0        tester clock, same pin
+===============  =========  =======  ===============================
+
+test_mode bypasses the synchronizer and the engines' reset registers, so the
+tester drives the reset directly. Scan uses mux-D scan flip-flops
+(sg13g2_sdfrbpq_1), swapped in after the floorplan and stitched in placement
+order. scan_en gets a buffer tree, and each clock gate (pcl_clock_gate
+around sg13g2_slgcp_1) takes it on its test enable. Clock gates are used only
+for register banks that configuration alone writes (range comparators, byte
+selects and control registers).
+
+=========  ===========================  ======================
+Chains     scan_in, scan_out bits       Length (estimate)
+=========  ===========================  ======================
+top        3 to 0                       balanced, set at stitching
+u_engine0  5 and 4                      about 1,550 each
+u_engine1  7 and 6                      about 1,550 each
+u_engine2  9 and 8                      about 1,550 each
+u_engine3  11 and 10                    about 1,550 each
+=========  ===========================  ======================
+
+The SRAMs are not in the chains, and their BIST pins are tied inactive. Scan shifting can toggle the registers that drive the SRAM controls, so you must reload
+the tables after a scan test.
+
+Floorplan
+=========
+
+Block
+-----
+
+The block is a rectangle 1.2 times as wide as it is tall. Two rows of two
+partitions sit above and below a horizontal spine that holds the top logic and
+the hit counters. A plain 25 um channel separates the west and east partitions
+of each row, which is the chip's die budget for channels.
+
+::
+
+    +-------------------------------+--+-------------------------------+
+    | SRAM   |  u_engine0  (R0)     |  |    u_engine1  (MY)   |  SRAM  |
+    | column |        ports south   |  |   ports south        | column |
+    +-------------------------------+--+-------------------------------+
+    | hdr, pt_in  composer  ctr0 ctr3 config  ctr1 ctr2  merge, pt_out |
+    +-------------------------------+--+-------------------------------+
+    | SRAM   |        ports north   |  |   ports north        |  SRAM  |
+    | column |  u_engine3  (MX)     |  |    u_engine2  (R180) | column |
+    +-------------------------------+--+-------------------------------+
+                         clk, rst_n and test, south middle
+
+The partition is drawn once with its ports on its south edge and its SRAM
+column at its west edge. The placements below turn each port edge toward the
+spine and put the SRAM columns at the block's west and east edges, with the
+logic toward the centre.
+
+============  ===========  ===========
+Instance      Position     Orientation
+============  ===========  ===========
+u_engine0     north-west   R0
+u_engine1     north-east   MY
+u_engine2     south-east   R180
+u_engine3     south-west   MX
+============  ===========  ===========
+
+Partition
+---------
+
+The five SRAMs of an engine stand in one column at the outer edge and are
+never rotated (R0 or MX inside the partition). Each SRAM has its pins on one
+long edge, and each pin edge faces a band of logic. Bank 0 (R0) sits above
+bank 1 (MX) with a shared band between their pin edges, and bank 2 (R0) above
+bank 3 (MX) the same way. The rule bank (R0) faces the band along the port
+edge and sits nearest to it. Edges without pins abut. Each bank's node register
+is placed under its read-data pins and its address logic under the address
+pins. The bands are joined through the logic column beside the stack, which
+also holds the range comparators and the ring node near the ports.
+
+The SRAMs block Metal1 to Metal4, and the partition routes no higher than
+Metal5, which runs horizontally, so no signal crosses the column vertically.
+
+Spine
+-----
+
+The header input, the first pass-through stage and the key composer sit at the
+west end of the spine. The configuration master and the centre of the clock
+tree sit in the middle, above the channel. The merge, the result port register
+and the second pass-through stage sit at the east end. Each hit counter is
+placed in front of its engine, with its pins toward that engine's port edge and
+the counter logic between. Counters 0 (MX) and 3 (R0) sit side by side on the
+centre line of the west half, and counters 1 (MX) and 2 (R0) in the east half.
+The middle and both ends of the spine stay free of macros.
+
+Pins
+----
+
+=================================  ============================================
+Side                               Ports
+=================================  ============================================
+west, within the spine             hdr_valid, hdr_type, hdr_tag, hdr_data, pt_in
+east, within the spine             res_valid, res_type, res_tag, res_action,
+                                   pt_out
+south middle, in the channel       clk, rst_n, scan_en, test_mode, scan_in,
+                                   scan_out
+partition, port edge               all engine ports, clk at the middle
+=================================  ============================================
+
+The west edge of the spine carries 595 pins. On Metal3 and Metal5 the 400 um
+edge offers 952 tracks per layer, so the pins fit at every other track.
+
+Layers
+------
+
+=========  ===================  ============================================  ===========
+Level      Signals              Power grid                                    Supply pins
+=========  ===================  ============================================  ===========
+partition  Metal1 to Metal5     Metal1 rails, Metal5 straps that also cross   TopMetal1
+                                the SRAMs' Metal4 supply pins, TopMetal1
+                                straps
+top        Metal1 to TopMetal1  Metal1 rails, Metal5 and TopMetal1 straps in  TopMetal2
+                                the spine and channels, TopMetal2 straps
+                                over the block joined to the partitions'
+                                TopMetal1 pins
+=========  ===================  ============================================  ===========
+
+The top keeps TopMetal2 for power. The clock tree runs on Metal5 and TopMetal1
+within the spine and the channels. The SRAMs' VDDARRAY supply joins VDD.
+
+Sizes
+-----
+
+The sizes below are first figures. They are derived again from the cell areas
+of the first synthesis, and the partition outlines are fixed at RTL freeze.
+
+The SRAM outlines are taken from the kit's LEF views.
+
+===============  ==================  ===========  =====  ===========
+Macro            Size (um)           Area (mm2)   Count  Total (mm2)
+===============  ==================  ===========  =====  ===========
+256x64           784.48 x 118.78     0.0932       16     1.491
+512x64           784.48 x 191.34     0.1501       4      0.600
+512x32           416.64 x 191.34     0.0797       4      0.319
+===============  ==================  ===========  =====  ===========
+
+An engine is estimated at about 3,100 scan flip-flops of 63.5 um2 and 21,000
+other cells of about 9.5 um2 on average, 0.396 mm2 of cells. The partition area
+follows from the cells at 62% utilization plus the SRAMs and their halos.
+
+=====================================================  ============
+Partition item                                         Area (mm2)
+=====================================================  ============
+outline, 1,390 x 970 um                                1.348
+four 256x64 and one 512x64                             0.523
+40 um halos on five pin edges (784.48 um each)         0.157
+left for standard cells                                0.669
+cells at 62% of that                                   0.415
+cells estimated                                        0.396
+=====================================================  ============
+
+The estimate fills 59% of the space, which leaves about 4% margin below the
+starting utilization. The SRAM column is 666.46 um tall, so 304 um of the
+970 um height remain for the two shared bands and the port band, and the logic
+column beside the stack is 605 um wide.
+
+The block is 2 x 1,390 + 25 = 2,805 um wide and 2 x 970 + 400 = 2,340 um tall
+(6.56 mm2, aspect 1.20), under the 7 mm2 that the chip allows. The spine and
+the two channels offer 1.171 mm2. The four counters and their 40 um pin-edge
+halos take 0.386 mm2, which leaves 0.785 mm2 for the top's 27,000 cells. At the
+engine's average cell area these need about 0.444 mm2, or 57% utilization.
+
+The spine height follows from the counters and the routing. A counter is
+191.34 um tall, which leaves about 104 um above and below it for the counter
+logic and the crossing wires. Two counters side by side are 833 um long and
+fit within the west half of the spine (1,402 um) with room at both ends. The
+busiest cut of the spine carries about 790 nets (pass-through, four keys,
+results, ring and clock trunk). Beside a counter the 209 um without macro
+leaves 496 Metal3 tracks, and Metal5 offers 952 tracks over the whole height,
+less the power straps. The track count is checked in the global-route
+congestion report of the first top floorplan.
+
+Clocking
+========
+
+clk is the only clock. The clock tree is an H-tree built by a script of the
+project. It starts at a root buffer beside the south-middle clk pin, and its
+trunk runs up the channel between the two south partitions on TopMetal1 to the
+centre of the spine. Two branches run west and east along the spine on Metal5
+to the positions of the partitions' clk pins, and short TopMetal1 stubs run up
+and down to the four pins. These four pins are the taps. Equal buffers stand at
+mirrored positions, so the taps match by symmetry. The script places them by
+query, builds the tap nets, and reports the four arrivals at the slow and fast
+corners.
+
+Each partition builds a tree from its clk pin, the same for all four.
+The registers of the top hang on a branch from the centre of the spine whose
+insertion is balanced to a tap arrival plus the partition's internal insertion,
+so paths between the levels see matched clocks.
+
+==========================================  ====================================
+Quantity                                    Plan
+==========================================  ====================================
+insertion, clk pin to any sink              about 3.5 ns
+skew set                                    flip-flop and clock-gate clock pins,
+                                            flat over both levels
+tap arrivals                                reported at the slow and fast
+                                            corners
+SRAM clock pins                             0.3 ns +/- 0.1 ns ahead of the
+                                            registers around them
+==========================================  ====================================
+
+The SRAM clock advance helps read-data setup and the SRAMs' large input hold.
+The SRAM clock pins are kept out of the skew set and reported as an offset
+group against a separate window, because counting them would spend half the
+skew limit.
+
+Power
+=====
+
+Each partition has a grid with supply pins on TopMetal1, and the top
+joins them with TopMetal2 straps over the whole block. The drops of the two
+levels add, so the static IR-drop limit per rail is shared equally, 1.5% for each level. A partition's drop is measured from its TopMetal1 supply pins to
+its cells, and the top's from the block's TopMetal2 supply to its cells and
+to the partitions' TopMetal1 pins.
+
+Timing budgets
+==============
+
+SRAM figures
+------------
+
+The figures below are read from the kit's Liberty models of the SRAMs. They are
+taken at a clock slew of 0.19 ns, an input slew of 0.11 ns and a read-data load
+of 10 fF. The slow corner is 1.08 V and 125 C. The fast SRAM model is
+characterized at 1.32 V and -55 C, while the standard cells' fast corner is at
+-40 C, and the fast corner pairs the two.
+
+=======  ======  ============  ===========  ============  ============  ===========
+Macro    Corner  Read (ns)     Hold A_DIN   Hold A_ADDR   Setup A_ADDR  Setup A_MEN
+=======  ======  ============  ===========  ============  ============  ===========
+256x64   slow    5.24          1.01         0.92          -0.67         0.36
+256x64   fast    1.92          0.38         0.38          -0.22         0.17
+512x64   slow    6.50          1.01         0.92          -0.67         0.36
+512x64   fast    2.39          0.38         0.38          -0.22         0.17
+512x32   slow    6.46          0.87         0.92          -0.67         0.36
+512x32   fast    2.37          0.33         0.38          -0.22         0.17
+=======  ======  ============  ===========  ============  ============  ===========
+
+Hold rises with the clock slew. Up to a clock slew of 0.35 ns with input slews
+of 0.1 ns or more it stays within 1.1 ns at slow and 0.45 ns at fast, and these
+two figures are the budget. A_BM has the same hold as A_DIN but is tied, so it
+has no path to check.
+
+Read paths
+----------
+
+Read data goes straight into a register at the read-data pins. The SRAM clock
+arrives 0.3 ns early, so a 256x64 bank delivers its word 4.94 ns after the
+register's clock at slow. With 5% OCV on the read (0.26 ns), 0.3 ns of
+flip-flop setup and 0.25 ns of uncertainty the path needs 5.75 ns, and about
+1.9 ns of the 7.69 ns period remain for the wire. The rule bank and the hit
+counters read in 6.50 ns, which leaves about 0.6 ns (6.20 ns after the advance,
+0.33 ns of OCV, setup and uncertainty). This is why the read-data registers sit
+under the pins.
+
+Next-address path
+-----------------
+
+The next trie address goes from the registered node word through the bitmap
+mask, a popcount of up to 15 bits and an 8-bit add to the bank's address pins
+in one cycle. A_ADDR has a negative setup time, but the clock advance takes
+0.3 ns from the path. With about 0.5 ns of clock-to-output, the uncertainty and
+the worst A_ADDR setup in the Liberty table (-0.07 ns), about 6.7 ns remain for
+logic and wire. The enable pins need up to 0.97 ns of setup, which leaves about
+5.7 ns for the found flag and the enable logic. Each level waits on the one
+before, so no stage of the walk can borrow time.
+
+SRAM input hold
+---------------
+
+A register that drives an SRAM input must keep its old value for 1.1 - 0.3 +
+0.05 = 0.85 ns after its clock edge at slow, and its clock-to-output gives
+about 0.45 ns. Each address and data pin therefore needs about one delay cell
+(sg13g2_dlygate4sd3_1, 16.3 um2, about 0.6 ns at slow). An engine has 41
+address pins and 320 data pins, and delay cells on all of them would take 5,900
+um2, 1.5% of its cells before any port path, against the limit of 2%. Where
+write data is held stable through each write edge, the hold check of A_DIN may
+move by one cycle, with a written reason in the constraints and an assertion in
+the testbench. The 41 address pins then need about 670 um2 (0.2%). The top's
+four counters need at most about 2,700 um2 (0.6%) even without the exception.
+The remaining delay cells are budgeted per SRAM pin group at the first
+placement.
+
+Port budgets
+------------
+
+Top port budgets are the specification's targets below. All engine inputs go
+straight into registers and all engine outputs come straight from registers.
+The engine budgets give the spine wires of the top about 5.5 ns in either
+direction and keep a minimum delay on all paths between the levels, where the
+key, ring and result paths cross taps of different insertion and hold is the
+main risk. The figures are listed with the ports in the interface description.
+
+Targets
+=======
+
+These are the targets of the requirements. They are met in func and in both
+scan modes, flat across both levels, with extracted parasitics at the slow
+corner (1.08 V, 125 C), and for hold at the fast corner too, with 5% OCV.
+
+==========================================  =========================================
+Quantity                                    Target
+==========================================  =========================================
+throughput                                  32.5 Mpps, one packet every 4 cycles
+header to result                            fixed, at most 49 cycles
+clock period, func                          7.69 ns (130 MHz)
+clock period, scan modes                    20 ns (50 MHz)
+uncertainty, setup and hold                 0.25 ns and 0.05 ns
+input delay, header and pass-through        3.1 ns and 4.2 ns
+output delay, result and pass-through       3.5 ns and 3.8 ns
+port delays in the scan modes               8 ns in and out
+port drivers and loads                      sg13g2_buf_4, 20 fF
+pass-through                                exactly 2 cycles, both stages in the spine
+clock insertion                             at most 5.1 ns
+clock skew                                  at most 0.6 ns
+tap arrivals                                within 120 ps at slow and fast
+hold buffers                                under 2% of cell area
+static IR drop                              at most 3% per rail
+block                                       under 7 mm2, 1.2:1, channels at most 25 um
+partition utilization                       62% at the start
+cells in the block                          about 123,000 and 24 SRAMs as placed
+cells per level                             engine 24,000 and top 27,000, with
+                                            ceilings of 48,000 and 54,000
+range comparators per engine                8 to 64, 48 planned
+==========================================  =========================================
