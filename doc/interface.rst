@@ -273,32 +273,38 @@ Engine ports
 ============
 
 All engine inputs go straight into registers, and all engine outputs come
-straight from registers. All ports lie on the port edge of the partition. An
-input budget gives the latest and earliest arrival at the engine pin, and an
-output budget the latest and earliest change at the engine pin, measured from
-the mean clock arrival at the registers of both levels. In the scan modes
-inputs arrive by 10 ns and outputs change by 10 ns.
+straight from registers. All ports lie on the port edge of the partition. The
+budgets are input and output delays outside the partition, measured from the
+mean clock arrival at the registers, with a minimum of 0. Each of these ports
+has a register on both sides and 7.44 ns between them (the period less the
+setup uncertainty). The top's side needs about 1.9 ns (clock to output, up to
+2.5 mm of buffered wire and the register offset from the mean) and the
+engine's side about 1.0 ns, so the spare 4.5 ns is split evenly. This gives
+4.2 ns outside the partition and leaves the engine 3.24 ns. A ring hop between
+two engines that both use their full budget then still has 0.96 ns of wire.
+The wires are the same in every mode, so the budgets stay the same in the scan
+modes.
 
 ==============  ====  =====  ==================================
 Port            Dir   Width  Budget in func
 ==============  ====  =====  ==================================
 clk             in    1      tap of the block's clock tree
-rst_n           in    1      arrives 0.3 to 5.5 ns
+rst_n           in    1      input delay 4.2 ns
 scan_en         in    1      held at 0
 test_mode       in    1      held at 0
 scan_in         in    2      used in the scan modes only
 scan_out        out   2      used in the scan modes only
-key_valid       in    1      arrives 0.3 to 5.5 ns
-key_cfg         in    1      arrives 0.3 to 5.5 ns
-key_data        in    104    arrives 0.3 to 5.5 ns
-ring_in_valid   in    1      arrives 0.3 to 5.5 ns
-ring_in_data    in    80     arrives 0.3 to 5.5 ns
-ring_out_valid  out   1      changes 0.2 to 1.9 ns
-ring_out_data   out   80     changes 0.2 to 1.9 ns
-result_valid    out   1      changes 0.2 to 1.9 ns
-result_hit      out   1      changes 0.2 to 1.9 ns
-result_rule     out   9      changes 0.2 to 1.9 ns
-result_data     out   64     changes 0.2 to 1.9 ns
+key_valid       in    1      input delay 4.2 ns
+key_cfg         in    1      input delay 4.2 ns
+key_data        in    104    input delay 4.2 ns
+ring_in_valid   in    1      input delay 4.2 ns
+ring_in_data    in    80     input delay 4.2 ns
+ring_out_valid  out   1      output delay 4.2 ns
+ring_out_data   out   80     output delay 4.2 ns
+result_valid    out   1      output delay 4.2 ns
+result_hit      out   1      output delay 4.2 ns
+result_rule     out   9      output delay 4.2 ns
+result_data     out   64     output delay 4.2 ns
 ==============  ====  =====  ==================================
 
 key_valid marks each packet slot, and key_cfg marks a slot that belongs to a
