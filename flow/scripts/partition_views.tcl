@@ -1,0 +1,37 @@
+# Partition timing view and abstract
+
+# Load one corner's libraries alone, because with both loaded the fast view
+# takes the slow corner's clock to output
+set corner $::env(VIEW_CORNER)
+set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+
+# Read the constraints without port drivers
+set ::partition_view 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate wires, or read the extracted ones of a routed stage
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
+# Write the view, with the clock source latency left to the top
+set_clock_latency -source 0 [all_clocks]
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+puts "partition views: $corner timing view from $::env(VIEW_SOURCE) into $view"
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
+
+# Write the abstract once, with the slow view
+if {$corner eq "slow"} {
+  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  puts "partition views: abstract $lef"
+}
