@@ -1,0 +1,92 @@
+# STEWARTIA-PCL build
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PNR_DIR := $(BUILD_DIR)/pnr
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+ENGINE_FLOW := $(PNR_DIR)/pcl_engine
+TOP_FLOW := $(PNR_DIR)/stewartia_pcl
+ENGINE_RESULTS := $(ENGINE_FLOW)/results/ihp-sg13g2/pcl_engine/base
+TOP_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/stewartia_pcl/base
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# layout flow of one level, with the pinned thread count
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) FLOW_VARIANT=base
+ENGINE_MAKE = $(FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/pcl_engine/config.mk WORK_HOME=$(ENGINE_FLOW)
+TOP_MAKE = $(FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/stewartia_pcl/config.mk WORK_HOME=$(TOP_FLOW) ENGINE_RESULTS=$(ENGINE_RESULTS)
+
+.PHONY: all lint bench function early place place-pcl_engine place-stewartia_pcl views-pcl_engine \
+        report-pcl_engine report-stewartia_pcl check-floorplan check-floorplan-bad pictures ci clean
+
+all: place
+
+# Lint the RTL with the kit's cell and memory models
+lint:
+	@echo "lint: RTL of stewartia_pcl"
+	verilator --lint-only -Wall -Wno-fatal --top-module stewartia_pcl +define+FUNCTIONAL \
+	  $(RTL_FILES) \
+	  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+
+# Run the testbench through the sign-off command
+bench:
+	signoff run signoff/stewartia_pcl.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+# Run the testbench, mutants and coverage
+function:
+	signoff run signoff/stewartia_pcl.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+
+# Place the engine partition and write its views for the top
+place-pcl_engine: $(BUILD_DIR)/synth/pcl_engine/synth.v
+	@echo "place: pcl_engine"
+	$(ENGINE_MAKE) place
+	$(MAKE) --no-print-directory report-pcl_engine views-pcl_engine
+
+report-pcl_engine:
+	$(ENGINE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+# Write the partition's timing views one corner at a time
+views-pcl_engine:
+	$(ENGINE_MAKE) run VIEW_SOURCE=3_place VIEW_CORNER=slow RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_slow
+	$(ENGINE_MAKE) run VIEW_SOURCE=3_place VIEW_CORNER=fast RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_fast
+
+# Place the top with the engine's abstract
+place-stewartia_pcl: $(BUILD_DIR)/synth/stewartia_pcl/synth.v
+	@test -f $(ENGINE_RESULTS)/pcl_engine.lef || { echo "place: the engine's abstract is missing, run make place-pcl_engine"; exit 1; }
+	@echo "place: stewartia_pcl"
+	$(TOP_MAKE) place
+	$(MAKE) --no-print-directory report-stewartia_pcl
+
+report-stewartia_pcl:
+	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stewartia_pcl/place_timing.tcl RUN_LOG_NAME_STEM=place_timing
+	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stewartia_pcl/write_def.tcl RUN_LOG_NAME_STEM=write_def
+
+place: place-pcl_engine place-stewartia_pcl
+
+# Hold the placed engine to its floorplan targets
+check-floorplan:
+	$(ENGINE_MAKE) run OPENROAD_EXE=openroad RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Show the floorplan check failing on a rotated macro
+check-floorplan-bad:
+	$(MAKE) --no-print-directory -C tests/cases/floorplan_rotated_macro check
+
+# Judge the constraints of each placed level before routing
+early:
+	signoff run signoff/pcl_engine.toml -j $(THREADS) --early $(ENGINE_RESULTS)/3_place.def
+	signoff run signoff/stewartia_pcl.toml -j $(THREADS) --early $(TOP_RESULTS)/3_place.def
+
+# Draw the placed layouts
+pictures:
+	QT_QPA_PLATFORM=offscreen $(ENGINE_MAKE) run OPENROAD_EXE=openroad RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+
+# Checks run on every landing
+ci:
+	@bash scripts/ci_checks.sh
+
+clean:
+	rm -rf $(BUILD_DIR)/synth $(PNR_DIR) $(SIGNOFF_DIR)
