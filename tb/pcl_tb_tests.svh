@@ -1,0 +1,596 @@
+// Tests of the testbench
+
+pcl_table images[4];
+pcl_rule database[4][$];
+
+// load the directed databases; engine 3 stays disabled unless asked
+task automatic load_directed(bit enable_last = 1);
+  pcl_rule rules[$];
+  for (int k = 0; k < 4; k++) begin
+    database_rules(k, rules);
+    database[k] = rules;
+    images[k] = build(rules, 16'hD000 + 16'(k) * 16'h0101);
+    if (k < 3 || enable_last)
+      load(k, images[k]);
+  end
+  idle(8);
+endtask
+
+// packets in and just outside every rule of the loaded databases
+task automatic lookup_rules(int per_rule, int gap = 4);
+  for (int k = 0; k < 4; k++)
+    for (int i = 0; i < database[k].size(); i++)
+      for (int n = 0; n < per_rule; n++)
+        send(2'd0, rule_window(database[k][i], n % 2 == 1), gap);
+endtask
+
+task automatic sweep_all();
+  for (int k = 0; k < 4; k++)
+    if (images[k] != null)
+      sweep_counters(k, images[k]);
+endtask
+
+task automatic test_prefixes();
+  pcl_rule rules[$];
+  pcl_table image;
+  bit [63:0] word;
+  int group;
+
+  // reject a group of five rules
+  $display("prefixes: overfull database");
+  overfull_rules(rules);
+  image = new(RANGE_COUNT);
+  if (image.build(rules, 0))
+    fail("overfull database was accepted");
+
+  // engine 3 left disabled returns its default action
+  $display("prefixes: loading");
+  load_directed(0);
+  write(config_address(3, UNIT_CONTROL, 0), {47'h0, 1'b0, 16'hD3D3});
+  idle(8);
+
+  // host and short prefixes, misses in each trie
+  $display("prefixes: directed lookups");
+  lookup(32'h0909_0909, 32'h0A01_0203);
+  lookup(32'h0909_0909, 32'h0A01_0204);
+  lookup(32'h0909_0909, 32'h0A01_0200);
+  lookup(32'h0909_0909, 32'h0A01_020F);
+  lookup(32'h0102_0304, 32'hC0A8_0107);
+  lookup(32'h0102_0305, 32'hC0A8_0107);
+  lookup(32'h1234_5678, 32'hC0A8_01FE);
+  lookup(32'h0102_0304, 32'hC612_0101);
+  lookup(32'h0102_0305, 32'hC612_0101);
+  lookup(32'h0909_0909, 32'h0909_0909);
+  lookup(32'h4100_0001, 32'h6440_0001);
+  lookup(32'h4200_0001, 32'h6440_0001);
+  lookup(32'h0506_0708, 32'h0A14_1E28, 0, 0, 17);
+  lookup(32'h0506_0709, 32'h0A14_1E28, 0, 0, 1);
+  lookup(32'h8506_0708, 32'h0A14_1E29, 0, 0, 6);
+  lookup(32'h0102_0304, 32'h1500_0001);
+  lookup(32'h0102_0304, 32'h1600_0001);
+
+  // set pruning in both dimensions: UDP from 1.2.3.4 to 10.1.1.1 takes the rule from any source
+  lookup(32'h0102_0304, 32'h0A01_0101, 0, 0, 17);
+  lookup(32'h0102_0304, 32'h0A01_0101, 0, 0, 6);
+  lookup(32'h0202_0304, 32'h0A01_0101, 0, 0, 6);
+
+  // port ranges at their edges
+  $display("prefixes: range edges");
+  for (int port = 998; port <= 2002; port += (port == 1001 ? 998 : 1))
+    lookup(32'h0909_0909, 32'hAC10_0101, 16'(port), 53, 6);
+  lookup(32'h0909_0909, 32'hAC10_0101, 1500, 52, 6);
+  lookup(32'h0909_0909, 32'hAC10_0101, 1500, 54, 6);
+  lookup(32'h0909_0909, 32'hAC10_0101, 1, 4999, 17);
+  lookup(32'h0909_0909, 32'hAC10_0101, 1, 5000, 17);
+  lookup(32'h0909_0909, 32'hAC10_0101, 1, 5100, 17);
+  lookup(32'h0909_0909, 32'hAC10_0101, 1, 5101, 17);
+  lookup_rules(4);
+
+  // enable engine 3, with comparators at the top index
+  $display("prefixes: port ranges");
+  load(3, images[3]);
+  idle(8);
+  for (int port = 78; port <= 82; port++)
+    lookup(32'h0909_0909, 32'h0909_0909, 2000, 16'(port), 6);
+  lookup(32'h0909_0909, 32'h0909_0909, 1023, 1, 6);
+  lookup(32'h0909_0909, 32'h0909_0909, 1024, 1, 6);
+  lookup(32'h0909_0909, 32'h0909_0909, 0, 1, 17);
+  lookup(32'h0909_0909, 32'h0909_0909, 1, 65533, 17);
+  lookup(32'h0909_0909, 32'h0909_0909, 1, 65534, 17);
+  lookup(32'h0909_0909, 32'h0909_0909, 1, 65535, 17);
+  read(config_address(3, UNIT_RANGE, RANGE_COUNT - 1));
+
+  // a rule naming a comparator past the last one never matches
+  group = images[3].node[2][images[3].node[0][0][52:45]][52:45];
+  word = images[3].rule_word[4*group];
+  word[23] = 0;
+  word[22:17] = 6'd50;
+  write(config_address(3, UNIT_RULE, 4*group), word);
+  word[22:17] = 6'(RANGE_COUNT - 1);
+  write(config_address(3, UNIT_RULE, 4*group + 1), word);
+  idle(8);
+  for (int port = 78; port <= 82; port++)
+    lookup(32'h0909_0909, 32'h0909_0909, 2000, 16'(port), 6);
+  lookup(32'h0909_0909, 32'h0909_0909, 2000, 65535, 6);
+  lookup_rules(2);
+  sweep_all();
+endtask
+
+// a table write seen by lookups 4 to 8 cycles after it, after either issue delay
+task automatic test_write_late();
+  int path[16];
+  bit [31:0] src;
+  bit [31:0] dst;
+  bit [31:0] address;
+  bit [63:0] old_word;
+  bit [63:0] new_word;
+  int rule_index;
+
+  load_directed();
+  src = 32'h0102_0304;
+  dst = 32'hC0A8_0107;
+  trie_path(images[0], dst, src, path);
+  rule_index = -1;
+  for (int i = 0; i < 512; i++)
+    if (rule_index < 0 && images[0].group_used[i / 4] && images[0].rule_word[i][48:40] == 2)
+      rule_index = i;
+
+  for (int kind = 0; kind < 5; kind++) begin
+    case (kind)
+      0: begin
+        address = config_address(0, UNIT_RULE, rule_index);
+        old_word = images[0].rule_word[rule_index];
+        new_word = old_word;
+        new_word[39:24] = 16'h7E57;
+      end
+      1: begin
+        address = config_address(0, 0, 0);
+        old_word = images[0].node[0][0];
+        new_word = 0;
+      end
+      2: begin
+        address = config_address(0, 3, path[15]);
+        old_word = images[0].node[3][path[15]];
+        new_word = old_word;
+        new_word[43:28] = 0;
+      end
+      3: begin
+        address = config_address(0, 1, path[5]);
+        old_word = images[0].node[1][path[5]];
+        new_word = old_word;
+        new_word[44] = 0;
+        new_word[43:28] = 0;
+      end
+      default: begin
+        address = config_address(0, UNIT_CONTROL, 0);
+        old_word = {47'h0, 1'b1, images[0].default_action};
+        new_word = {47'h0, 1'b0, 16'hE0E0};
+      end
+    endcase
+    $display("write_late: write kind %0d at %h", kind, address);
+    for (int history = 0; history < 2; history++)
+      for (int after = 4; after <= 8; after++) begin
+        if (history == 1)
+          lookup(src, dst);
+        write(address, new_word, after);
+        lookup(src, dst);
+        lookup(src, dst);
+        idle(4);
+        write(address, old_word, 12);
+      end
+  end
+  sweep_all();
+endtask
+
+task automatic test_config();
+  bit [31:0] address;
+
+  // same address in each engine, different data
+  $display("config: hop count");
+  for (int k = 0; k < 4; k++) begin
+    write(config_address(k, UNIT_RULE, 511), 64'hA5A5_0000_0000_0000 | 64'(k) << 40 | 64'(k + 1));
+    write(config_address(k, 1, 255), 64'h5A5A_0000_0000_0000 | 64'(k) << 20 | 64'(k + 3));
+    write(config_address(k, UNIT_RANGE, RANGE_COUNT - 1), {31'h0, k[0], 16'(k * 100 + 200), 16'(k * 100)});
+    write(config_address(k, UNIT_CONTROL, 0), {47'h0, 1'b0, 16'h1100 + 16'(k)});
+  end
+  for (int k = 3; k >= 0; k--) begin
+    read(config_address(k, UNIT_RULE, 511));
+    read(config_address(k, 1, 255));
+    read(config_address(k, UNIT_RANGE, RANGE_COUNT - 1));
+    read(config_address(k, UNIT_CONTROL, 0));
+  end
+
+  // back-to-back writes to one bank, then every word read
+  $display("config: back-to-back writes");
+  for (int w = 0; w < 16; w++)
+    write(config_address(1, 2, w), random.next());
+  for (int w = 0; w < 16; w++)
+    read(config_address(1, 2, w));
+  for (int w = 0; w < 12; w++)
+    write(config_address(2, UNIT_RULE, 100 + w), random.next(), 4 + w % 4);
+  for (int b = 0; b < 4; b++)
+    for (int w = 0; w < 3; w++)
+      write(config_address(0, b, 40 + w), random.next(), 4 + (b + w) % 4);
+  for (int w = 0; w < 12; w++)
+    read(config_address(2, UNIT_RULE, 100 + w), 4 + w % 3);
+  for (int b = 0; b < 4; b++)
+    for (int w = 0; w < 3; w++)
+      read(config_address(0, b, 40 + w));
+
+  // a top access followed by an engine table access
+  $display("config: top then engine");
+  write(config_address(TARGET_TOP, UNIT_COUNTER, 5), 0);
+  write(config_address(0, 3, 17), 64'hFEED_0000_1234_5678);
+  read(config_address(TARGET_TOP, UNIT_COUNTER, 5));
+  write(config_address(3, UNIT_RULE, 17), 64'hC0DE_0000_0000_0017);
+  write(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16 + 3), 64'h55);
+  read(config_address(0, 3, 17));
+  read(config_address(TARGET_TOP, UNIT_STATUS, 0));
+  write(config_address(1, 0, 17), 64'h0000_1111_2222_3333);
+  read(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16 + 3));
+  read(config_address(1, 0, 17));
+  read(config_address(3, UNIT_RULE, 17));
+
+  // reserved targets, units, indices and type
+  $display("config: reserved");
+  for (int target = 5; target < 16; target += 3) begin
+    write(config_address(target, 0, 17), random.next());
+    read(config_address(target, 0, 17));
+  end
+  for (int unit = 3; unit < 16; unit += 4) begin
+    write(config_address(TARGET_TOP, unit, 0), random.next());
+    read(config_address(TARGET_TOP, unit, 0));
+  end
+  for (int unit = 7; unit < 16; unit += 4) begin
+    write(config_address(0, unit, 17), random.next());
+    read(config_address(0, unit, 17));
+    write(config_address(3, unit, 17), random.next());
+  end
+  read(config_address(0, 3, 17));
+  read(config_address(3, UNIT_RULE, 17));
+  for (int i = 13; i < 16; i++) begin
+    write(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 32 + i), 64'h7F);
+    read(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 32 + i));
+  end
+  send(2'd3, config_window(config_address(0, UNIT_RULE, 17), random.next()));
+  send(2'd3, config_window(config_address(TARGET_TOP, UNIT_STATUS, 0), random.next()));
+  read(config_address(3, UNIT_RULE, 17));
+  for (int i = RANGE_COUNT - 2; i < 64; i += 5) begin
+    write(config_address(2, UNIT_RANGE, i), random.next());
+    read(config_address(2, UNIT_RANGE, i));
+  end
+
+  // byte-select reconfiguration under lookups
+  $display("config: byte selects");
+  load_directed();
+  for (int j = 0; j < 4; j++) begin
+    write(config_address(TARGET_TOP, UNIT_BYTE_SELECT, j), 64'(16 + j));
+    write(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 4 + j), 64'(12 + j));
+  end
+  write(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16 + 12), 64'h40 | 64'd9);
+  write(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16 + 4), 64'd45);
+  lookup(32'h0A01_0203, 32'h0909_0909);
+  lookup(32'h0909_0909, 32'h0A01_0203);
+  lookup(32'h0000_0001, 32'h0A14_1E28, 0, 0, 1);
+  lookup(32'h0000_0001, 32'h0A14_1E28, 0, 0, 0);
+  lookup_rules(2);
+  for (int j = 0; j < 13; j++)
+    write(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 32 + j), 64'(random.below(128)));
+  lookup_rules(1);
+  for (int db = 0; db < 4; db++)
+    for (int j = 0; j < 13; j++)
+      read(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16*db + j));
+  sweep_all();
+endtask
+
+// counters read and cleared under back-to-back hits on one rule
+task automatic test_counters();
+  load_directed();
+  $display("counters: hits with reads and clears");
+  for (int n = 0; n < 60; n++) begin
+    int gap;
+    gap = 4 + (n / 3) % 4;
+    case (n % 6)
+      2: write(config_address(TARGET_TOP, UNIT_COUNTER, 6), 0, gap);
+      4: read(config_address(TARGET_TOP, UNIT_COUNTER, 2*512 + 32), gap);
+      5: write(config_address(TARGET_TOP, UNIT_COUNTER, 2*512 + 32), 0, gap);
+      default: lookup(32'h0909_0000 + n, 32'h0A00_0000 + n, 0, 0, 17, gap);
+    endcase
+  end
+  for (int n = 0; n < 16; n++)
+    lookup(32'h0909_0000 + n, 32'h0A00_0000 + n, 0, 0, 17, 4);
+  read(config_address(TARGET_TOP, UNIT_COUNTER, 6));
+  lookup_rules(3);
+  read(config_address(TARGET_TOP, UNIT_STATUS, 0));
+  sweep_all();
+endtask
+
+// headers closer than 4 cycles are dropped and counted
+task automatic test_spacing();
+  load_directed();
+  $display("spacing: close headers");
+  for (int n = 0; n < 40; n++)
+    lookup(32'h0909_0000 + n, 32'h0A00_0000 + n, 0, 0, 17, 1 + n % 5);
+  read(config_address(TARGET_TOP, UNIT_STATUS, 0), 1);
+  idle(3);
+  read(config_address(TARGET_TOP, UNIT_STATUS, 0), 2);
+  lookup(32'h0909_0909, 32'h0A01_0203, 0, 0, 6, 2);
+  read(config_address(TARGET_TOP, UNIT_STATUS, 0), 3);
+  write(config_address(TARGET_TOP, UNIT_STATUS, 0), random.next(), 1);
+  write(config_address(TARGET_TOP, UNIT_COUNTER, 6), 0, 3);
+  read(config_address(TARGET_TOP, UNIT_STATUS, 0));
+  for (int n = 0; n < 200; n++) begin
+    bit [319:0] window;
+    if (n % 7 == 0)
+      window = config_window(config_address(TARGET_TOP, UNIT_STATUS, 0), 0);
+    else
+      window = rule_window(database[n % 4][n % database[n % 4].size()]);
+    step_window = window;
+    step(1, n % 7 == 0 ? 2'd2 : 2'd0, new_tag());
+  end
+  idle(3);
+  read(config_address(TARGET_TOP, UNIT_STATUS, 0));
+
+  // saturate the drop count with a header in every cycle
+  $display("spacing: drop count to saturation");
+  step_window = config_window(config_address(TARGET_TOP, UNIT_STATUS, 0), 0);
+  for (int n = 0; n < 4 * 65536 / 3 + 40; n++)
+    step(1, 2'd3, new_tag());
+  idle(3);
+  read(config_address(TARGET_TOP, UNIT_STATUS, 0));
+  write(config_address(TARGET_TOP, UNIT_STATUS, 0), 0);
+  read(config_address(TARGET_TOP, UNIT_STATUS, 0));
+  sweep_all();
+endtask
+
+// reset at each phase of a counter update, then the other counters read back
+task automatic test_reset_counter();
+  load_directed();
+  for (int phase = 36; phase <= 52; phase++) begin
+    // give counters 10 and 12 known counts
+    lookup(32'h0909_0909, 32'hC0A8_0201);
+    lookup(32'h0909_0909, 32'hCB00_7181);
+    lookup(32'h0909_0909, 32'hCB00_7182);
+    idle(LATENCY);
+
+    // a hit on counter 6 and a clear of counter 1 in flight
+    step_window = ipv4_window(32'h0909_0909, 32'h0A00_0001, 0, 0, 6);
+    step(1, 2'd0, new_tag());
+    if (phase % 2 == 0) begin
+      idle(3);
+      step_window = config_window(config_address(TARGET_TOP, UNIT_COUNTER, 1), 0);
+      step(1, 2'd1, new_tag());
+      idle(phase - 4);
+    end else begin
+      idle(phase);
+    end
+    $display("reset_counter: reset %0d cycles after a hit", phase);
+    reset_pulse(8);
+    idle(7);
+    read(config_address(TARGET_TOP, UNIT_COUNTER, 10));
+    read(config_address(TARGET_TOP, UNIT_COUNTER, 12));
+    write(config_address(TARGET_TOP, UNIT_COUNTER, 6), 0);
+    write(config_address(TARGET_TOP, UNIT_COUNTER, 1), 0);
+    write(config_address(0, UNIT_CONTROL, 0), {47'h0, 1'b1, images[0].default_action});
+    idle(8);
+  end
+  sweep_all();
+endtask
+
+// reset at each phase of a table write, then the other words read back
+task automatic test_reset_table();
+  bit [31:0] address;
+  bit [63:0] old_word;
+  int unit;
+  int index;
+  load_directed();
+  for (int phase = 0; phase <= 46; phase++) begin
+    unit = phase % 5;
+    index = unit < 4 ? 200 + phase : 400 + phase;
+    address = config_address(1, unit, index);
+    write(address, 64'h1111_0000_0000_0000 | 64'(phase));
+    write(config_address(1, unit, index + 1), 64'h2222_0000_0000_0000 | 64'(phase));
+    idle(4);
+    lookup(32'h0506_0708, 32'h0A14_1E28);
+    step_window = config_window(address, 64'h3333_0000_0000_0000 | 64'(phase));
+    step(1, 2'd1, new_tag());
+    idle(phase);
+    $display("reset_table: reset %0d cycles after a write to unit %0d", phase, unit);
+    reset_pulse(8);
+    idle(7);
+    read(address);
+    read(config_address(1, unit, index + 1));
+    read(config_address(1, 0, 0));
+    read(config_address(1, UNIT_RULE, 4 * images[1].node[2][images[1].node[0][0][52:45]][52:45]));
+    read(config_address(1, UNIT_CONTROL, 0));
+    write(config_address(1, UNIT_CONTROL, 0), {47'h0, 1'b1, images[1].default_action});
+    lookup(32'h0506_0708, 32'h0A14_1E28);
+  end
+  sweep_all();
+endtask
+
+// minimum resets, alone and in traffic, with a header in the first accepted cycle
+task automatic test_reset_short();
+  load_directed();
+  idle(LATENCY);
+  for (int phase = 0; phase < 12; phase++) begin
+    $display("reset_short: reset at phase %0d", phase);
+    for (int n = 0; n < 3 + phase; n++)
+      send(2'd0, rule_window(database[n % 4][n % database[n % 4].size()]), n == 2 + phase ? 1 : 4);
+    reset_pin = 0;
+    for (int n = 0; n < 8 + 5; n++) begin
+      if (n == 8)
+        reset_pin = 1;
+      step_window = config_window(config_address(TARGET_TOP, UNIT_STATUS, 0), 0);
+      step(n >= 2 && n % 2 == 0, 2'(n % 3), new_tag());
+    end
+    if (phase % 3 == 2) begin
+      // a read in the free cycle, and nothing for three cycles after it
+      step();
+      step_window = config_window(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16*(phase % 4) + 12), 0);
+      step(1, 2'd2, new_tag());
+      idle(4);
+    end else begin
+      step();
+      step();
+      read(config_address(TARGET_TOP, phase % 2 == 0 ? UNIT_STATUS : UNIT_BYTE_SELECT, phase % 2 == 0 ? 0 : phase));
+    end
+    lookup(32'h0506_0708, 32'h0A14_1E28);
+    read(config_address(1, UNIT_RANGE, RANGE_COUNT - 1));
+    write(config_address(phase % 4, UNIT_CONTROL, 0), {47'h0, 1'b1, images[phase % 4].default_action});
+    idle(8);
+    lookup(32'h0506_0708, 32'h0A14_1E28);
+    if (phase % 4 == 3)
+      idle(60);
+  end
+
+  // back to back, each at the minimum length
+  for (int n = 0; n < 3; n++) begin
+    reset_pulse(8);
+    idle(7);
+    read(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 5));
+  end
+  load_directed();
+  lookup_rules(1);
+  sweep_all();
+endtask
+
+// random databases and random traffic of every kind
+task automatic test_random();
+  pcl_rule rules[$];
+  for (int k = 0; k < 4; k++) begin
+    images[k] = random_database(10, 16 + 40*k, 16'(random.word()), rules);
+    database[k] = rules;
+    load(k, images[k]);
+  end
+  idle(8);
+  $display("random: traffic");
+  for (int n = 0; n < 700; n++) begin
+    int choice;
+    int k;
+    int gap;
+    k = random.below(4);
+    choice = random.below(100);
+    gap = random.below(10) == 0 ? 1 + random.below(3) : 4 + random.below(6);
+    if (choice < 70) begin
+      pcl_rule rule;
+      rule = database[k][random.below(database[k].size())];
+      send(2'd0, rule_window(rule, random.below(4) == 0), gap);
+    end else if (choice < 74) begin
+      bit [31:0] src;
+      bit [31:0] dst;
+      src = random.word();
+      dst = random.word();
+      lookup(src, dst, 16'(random.word()), 16'(src ^ dst), 8'(dst[4:0]), gap);
+    end
+    else if (choice < 80)
+      write(config_address(TARGET_TOP, UNIT_COUNTER, 512*k + database[k][random.below(database[k].size())].counter),
+            0, gap);
+    else if (choice < 83)
+      read(config_address(TARGET_TOP, UNIT_COUNTER, 512*k + database[k][random.below(database[k].size())].counter),
+           gap);
+    else if (choice < 86)
+      write(config_address(k, UNIT_CONTROL, 0), {47'h0, k != 3 || choice != 85, 16'(random.word())}, gap);
+    else if (choice < 89) begin
+      int group;
+      int word;
+      bit [63:0] value;
+      group = random.below(128);
+      word = 4*group + random.below(4);
+      if (images[k].group_used[group]) begin
+        value = images[k].rule_word[word];
+        value[39:24] = 16'(random.word());
+        write(config_address(k, UNIT_RULE, word), value, gap);
+      end else begin
+        read(config_address(k, UNIT_RULE, word), gap);
+      end
+    end else if (choice < 92) begin
+      int index;
+      index = RANGE_COUNT - 1 - random.below(8);
+      if (images[k].range_used[index])
+        write(config_address(k, UNIT_RANGE, index),
+              {31'h0, images[k].range_select[index], images[k].range_high[index] + 16'(choice - 89),
+               images[k].range_low[index] - 16'(choice - 89)}, gap);
+      else
+        read(config_address(k, UNIT_RANGE, index), gap);
+    end else if (choice < 94)
+      write(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16*k + random.below(13)), 64'(n % 128), gap);
+    else if (choice < 96) begin
+      int unit;
+      int widths[4] = '{64, 2048, 1, 2048};
+      unit = random.below(4);
+      read(config_address(TARGET_TOP, unit, random.below(widths[unit])), gap);
+    end else if (choice < 98) begin
+      int unit;
+      int widths[8] = '{256, 256, 256, 256, 512, 64, 1, 512};
+      unit = random.below(8);
+      read(config_address(k, unit, random.below(widths[unit])), gap);
+    end
+    else
+      send(choice[0] ? 2'd2 : 2'd3, config_window({4'(5 + n % 11), 28'(random.word())}, 64'(n)), gap);
+  end
+  for (int k = 0; k < 4; k++)
+    for (int j = 0; j < 13; j++)
+      read(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16*k + j));
+  read(config_address(TARGET_TOP, UNIT_STATUS, 0));
+  sweep_all();
+endtask
+
+// one header every 4 cycles, mostly lookups, with a table update in the middle
+task automatic test_workload();
+  pcl_rule rules[$];
+  pcl_rule next_rules[$];
+  pcl_table next_image;
+  pcl_access_t update[$];
+  int packets;
+  int start;
+
+  load_directed();
+  random_rules(1, 0, next_rules);
+  next_image = random_database(8, 60, 16'hB0B0, next_rules, images[1]);
+  next_image.writes(1, update, 1);
+  foreach (next_rules[i])
+    write(config_address(TARGET_TOP, UNIT_COUNTER, 512 + next_rules[i].counter), 0);
+  idle(LATENCY + 4);
+
+  $display("workload: %0d update writes among the lookups", update.size());
+  measuring = 1;
+  start = cycle;
+  packets = 0;
+  for (int n = 0; n < 1200; n++) begin
+    int k;
+    int choice;
+    k = random.below(4);
+    choice = random.below(100);
+    if (n >= 400 && n % 8 == 0 && update.size() > 0) begin
+      pcl_access_t access;
+      access = update.pop_front();
+      write(access.address, access.data);
+      if (update.size() == 0) begin
+        database[1] = next_rules;
+        images[1] = next_image;
+      end
+    end else if (choice < 90)
+      send(2'd0, rule_window(database[k][random.below(database[k].size())], choice < 18));
+    else if (choice < 93)
+      write(config_address(TARGET_TOP, UNIT_COUNTER, 512*k + database[k][random.below(database[k].size())].counter),
+            0);
+    else if (choice < 95)
+      read(config_address(TARGET_TOP, UNIT_STATUS, 0));
+    else if (choice < 97)
+      write(config_address(k, UNIT_CONTROL, 0), {47'h0, 1'b1, 16'(random.word())});
+    else
+      read(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16*k + random.below(13)));
+    packets++;
+  end
+  drain();
+  measuring = 0;
+  if (latency_min != latency_max)
+    fail($sformatf("latency varies from %0d to %0d cycles", latency_min, latency_max));
+  if (measured_results != packets)
+    fail($sformatf("%0d results for %0d packets", measured_results, packets));
+  $display("FIGURE packet_mpps %0.2f",
+           measured_results * 1000.0 / ((last_result_cycle - first_result_cycle + 4) * period_ns));
+  $display("FIGURE latency_cycles %0d", latency_min);
+  sweep_all();
+endtask
