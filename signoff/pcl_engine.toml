@@ -10,3 +10,72 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # the top's hit counters, which the bench simulates around the engine
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[files]
+synth = "build/synth/pcl_engine/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcl_engine/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/pcl_engine/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/pcl_engine/scan_capture.sdc"]
+
+# keys, ring and results, budgeted from the top's timing
+[[timing.port]]
+name = "key_*"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "result_*"
+output_ns = [0.0, 4.2]
+
+# reset from the top's synchronizer, and test pins from the south pins
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 9.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 9.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 9.5]
+
+# drivers and loads of the partition pins, as at the top
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -9,3 +9,34 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "pcl_engine"
+lef = "build/pnr/pcl_engine/results/ihp-sg13g2/pcl_engine/base/pcl_engine.lef"
+lib = { slow = "build/pnr/pcl_engine/results/ihp-sg13g2/pcl_engine/base/pcl_engine_slow.lib", fast = "build/pnr/pcl_engine/results/ihp-sg13g2/pcl_engine/base/pcl_engine_fast.lib" }
+
+[files]
+synth = "build/synth/stewartia_pcl/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stewartia_pcl/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/stewartia_pcl/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/stewartia_pcl/scan_capture.sdc"]
+
+# test pins in function, held to the header and result budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.5]
