@@ -14,11 +14,51 @@ set channel_right [expr {$die_width - $::env(PARTITION_WIDTH)}]
 set low [expr {$spine_bottom + 10}]
 set high [expr {$spine_top - 10}]
 
-# Header and pass-through input on the west
-set_io_pin_constraint -region left:$low-$high -pin_names [get_ports {hdr_* pt_in*}]
+# Find the band that the counter memories leave to Metal5 alone
+set band_bottom $high
+set band_top $low
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [string match "RM_IHPSG13_1P_512x32*" [[$inst getMaster] getName]] } {
+    set box [$inst getBBox]
+    set band_bottom [expr {min($band_bottom, [$box yMin] / double($dbu))}]
+    set band_top [expr {max($band_top, [$box yMax] / double($dbu))}]
+  }
+}
 
-# Results and pass-through output on the east
-set_io_pin_constraint -region right:$low-$high -pin_names [get_ports {res_* pt_out*}]
+# Return the bits of a bus from low to high, since place_pins orders a group as listed
+proc bus_bits { name low high } {
+  set bits {}
+  for { set bit $low } { $bit <= $high } { incr bit } {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Run the pass-through straight along the middle band, in the same bit order on
+# both edges, so that its 264 wires cross nothing on their way over the counters.
+# A group keeps to one layer, so each bus is split in two halves, one for Metal3
+# and one for Metal5.
+foreach {low_bit high_bit} {0 131 132 263} {
+  set_io_pin_constraint -region left:$band_bottom-$band_top \
+    -pin_names [bus_bits pt_in $low_bit $high_bit] -group -order
+  set_io_pin_constraint -region right:$band_bottom-$band_top \
+    -pin_names [bus_bits pt_out $low_bit $high_bit] -group -order
+}
+
+# Header window in byte order below and above it on the west, two groups each side
+set below_band "left:$low-[expr {$band_bottom - 1}]"
+set above_band "left:[expr {$band_top + 1}]-$high"
+set_io_pin_constraint -region $below_band -pin_names [bus_bits hdr_data 0 79] -group -order
+set_io_pin_constraint -region $below_band -pin_names [bus_bits hdr_data 80 159] -group -order
+set_io_pin_constraint -region $above_band -pin_names [bus_bits hdr_data 160 239] -group -order
+set_io_pin_constraint -region $above_band \
+  -pin_names [concat [bus_bits hdr_data 240 319] hdr_valid [bus_bits hdr_type 0 1] [bus_bits hdr_tag 0 7]] \
+  -group -order
+
+# Results above the pass-through on the east, beside the merge
+set_io_pin_constraint -region right:[expr {$band_top + 1}]-$high \
+  -pin_names [concat res_valid [bus_bits res_type 0 1] [bus_bits res_tag 0 7] [bus_bits res_action 0 63]] \
+  -group -order
 
 # Clock at the middle of the south channel, where the clock trunk starts
 set middle [expr {round(($channel_left + $channel_right) / 2 / 0.48) * 0.48}]
