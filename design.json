@@ -65,7 +65,8 @@
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "pcl_engine"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
