@@ -45,8 +45,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # engine layout's. The channel is 52 Metal2 tracks (at most 25 um) and the spine
 # 106 rows (957 Metal3 tracks). The partition width and the channel are multiples
 # of 0.48 um, so mirrored partitions keep their pins on the vertical tracks.
-# Block 2825.28 x 2342.34 um (6.62 mm2, 1.21:1).
-export PARTITION_WIDTH = 1400.16
+# Block 2833.92 x 2342.34 um (6.64 mm2, 1.21:1).
+export PARTITION_WIDTH = 1404.48
 export PARTITION_HEIGHT = 970.20
 export CHANNEL_WIDTH = 24.96
 export SPINE_HEIGHT = 401.94
