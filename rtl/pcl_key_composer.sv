@@ -1,4 +1,4 @@
-// Key composer
+// Key composer of one database
 
 module pcl_key_composer
   import pcl_pkg::*;
@@ -10,15 +10,14 @@ module pcl_key_composer
   // header window
   input  logic [HDR_WIDTH-1:0] header_data,
 
-  // byte-select access
+  // byte-select access of this database
   input  logic select_write,
-  input  logic [1:0] select_database,
   input  logic [3:0] select_byte,
   input  logic [6:0] select_wdata,
   output logic [6:0] select_rdata,
 
-  // composed keys
-  output logic [ENGINE_COUNT-1:0][KEY_WIDTH-1:0] composed_key
+  // composed key
+  output logic [KEY_WIDTH-1:0] composed_key
 );
 
   localparam int WINDOW_SLOTS = 64;
@@ -32,54 +31,44 @@ module pcl_key_composer
     6'd9
   };
 
-  logic [ENGINE_COUNT-1:0] bank_clk;
-  logic [ENGINE_COUNT-1:0][KEY_BYTES-1:0][6:0] byte_select;
+  logic bank_clk;
+  logic [KEY_BYTES-1:0][6:0] bank;
   logic [WINDOW_SLOTS-1:0][7:0] window;
 
   // pad the window so that indexes 40 to 63 read zero
   assign window = {{(WINDOW_SLOTS - HDR_BYTES) * 8{1'b0}}, header_data};
 
-  for (genvar k = 0; k < ENGINE_COUNT; k++) begin : g_database
+  // Gate the bank clock to configuration writes, and run it during reset.
+  // A simulator that starts with the reset already low sees no reset edge.
+  pcl_clock_gate u_bank_gate (
+    .clk(clk),
+    .enable(!rst_n || select_write),
+    .test_enable(scan_en),
+    .gated_clk(bank_clk)
+  );
 
-    logic [KEY_BYTES-1:0][6:0] bank;
+  for (genvar j = 0; j < KEY_BYTES; j++) begin : g_byte
 
-    // Gate the bank clock to configuration writes, and run it during reset.
-    // A simulator that starts with the reset already low sees no reset edge.
-    pcl_clock_gate u_bank_gate (
-      .clk(clk),
-      .enable(!rst_n || (select_write && select_database == 2'(k))),
-      .test_enable(scan_en),
-      .gated_clk(bank_clk[k])
-    );
-
-    for (genvar j = 0; j < KEY_BYTES; j++) begin : g_byte
-
-      // hold one byte select
-      always_ff @(posedge bank_clk[k] or negedge rst_n) begin
-        if (!rst_n) begin
-          bank[j] <= {1'b0, DEFAULT_INDEX[j]};
-        end else if (select_byte == 4'(j)) begin
-          bank[j] <= select_wdata;
-        end
+    // hold one byte select
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank[j] <= {1'b0, DEFAULT_INDEX[j]};
+      end else if (select_byte == 4'(j)) begin
+        bank[j] <= select_wdata;
       end
-
-      // pick the key byte, most significant first
-      assign composed_key[k][KEY_WIDTH - 1 - 8 * j -: 8] = bank[j][6] ? 8'h00 : window[bank[j][5:0]];
-
     end
 
-    assign byte_select[k] = bank;
+    // pick the key byte, most significant first
+    assign composed_key[KEY_WIDTH - 1 - 8 * j -: 8] = bank[j][6] ? 8'h00 : window[bank[j][5:0]];
 
   end
 
   // read back the addressed byte select
   always_comb begin
     select_rdata = '0;
-    for (int k = 0; k < ENGINE_COUNT; k++) begin
-      for (int j = 0; j < KEY_BYTES; j++) begin
-        if (select_database == 2'(k) && select_byte == 4'(j)) begin
-          select_rdata = byte_select[k][j];
-        end
+    for (int j = 0; j < KEY_BYTES; j++) begin
+      if (select_byte == 4'(j)) begin
+        select_rdata = bank[j];
       end
     end
   end

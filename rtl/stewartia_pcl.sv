@@ -42,6 +42,8 @@ module stewartia_pcl
   logic [3:0] select_byte;
   logic [6:0] select_wdata;
   logic [6:0] select_rdata;
+  logic [ENGINE_COUNT-1:0] database_write;
+  logic [ENGINE_COUNT-1:0][6:0] database_rdata;
   logic [ENGINE_COUNT-1:0][KEY_WIDTH-1:0] composed_key;
   logic issue_delay;
   logic key_valid;
@@ -98,17 +100,60 @@ module stewartia_pcl
     .spacing_drop(spacing_drop)
   );
 
-  pcl_key_composer u_key_composer (
+  // route byte-select access by database
+  for (genvar k = 0; k < ENGINE_COUNT; k++) begin : g_select
+    assign database_write[k] = select_write & (select_database == 2'(k));
+  end
+  assign select_rdata = database_rdata[select_database];
+
+  // Compose each database's key in an instance of its own, so that the layout
+  // can place it in front of its engine.
+  pcl_key_composer u_key_composer0 (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
     .header_data(header_data),
-    .select_write(select_write),
-    .select_database(select_database),
+    .select_write(database_write[0]),
     .select_byte(select_byte),
     .select_wdata(select_wdata),
-    .select_rdata(select_rdata),
-    .composed_key(composed_key)
+    .select_rdata(database_rdata[0]),
+    .composed_key(composed_key[0])
+  );
+
+  pcl_key_composer u_key_composer1 (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .scan_en(scan_en),
+    .header_data(header_data),
+    .select_write(database_write[1]),
+    .select_byte(select_byte),
+    .select_wdata(select_wdata),
+    .select_rdata(database_rdata[1]),
+    .composed_key(composed_key[1])
+  );
+
+  pcl_key_composer u_key_composer2 (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .scan_en(scan_en),
+    .header_data(header_data),
+    .select_write(database_write[2]),
+    .select_byte(select_byte),
+    .select_wdata(select_wdata),
+    .select_rdata(database_rdata[2]),
+    .composed_key(composed_key[2])
+  );
+
+  pcl_key_composer u_key_composer3 (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .scan_en(scan_en),
+    .header_data(header_data),
+    .select_write(database_write[3]),
+    .select_byte(select_byte),
+    .select_wdata(select_wdata),
+    .select_rdata(database_rdata[3]),
+    .composed_key(composed_key[3])
   );
 
   pcl_issue u_issue (

@@ -96,9 +96,48 @@ placement or height alone. It needs the composer to be smaller or to keep its ow
 no names to find), or the west counter memories out of the stretch of spine that the composer
 needs.
 
+Composer by database
+--------------------
+
+The key composer now stands as four instances, ``u_key_composer0`` to ``u_key_composer3``,
+each with the 13 byte selects, byte-select bank and clock gate of one database. Synthesis keeps
+them as modules so that their cells carry the instance name. The top grows from 26,494 to
+31,143 cells (18%) but only from 702,228 to 719,111 um2 (2.4%), because each module now builds
+its own inverted copy of the header window. The new netlist was proven equal to the new RTL,
+and the flat netlist of the new RTL equal to the previous RTL, with registers left free.
+
+A trial script placed each composer, with its engine's key registers, in a region in
+the half of the spine in front of that engine, grown outward from the middle, and holds the
+header input and first pass-through stage at the west end and the merge, result register and
+second pass-through stage at the east end. It made the spine far worse, and it was not kept. The placer keeps every other cell out of a region, whatever its type, and placement
+repair brings the movable cells to 492,513 um2, about 0.63 of the free spine. Regions at 0.5
+left detailed placement 16,248 sites short, so they are sized at 0.6. A cut through a composer
+region still crosses about 650 of that composer's own nets (the window and its inverted copy
+reach all 13 byte selects), and over the counters the two composers of one half lie side by
+side::
+
+   busiest cut at x 680 um: 3892 nets over 498 Metal3 and 866 Metal5 tracks (285%)
+
+The same hierarchical netlist without regions lowered the overflow a little and cost timing,
+with the composers placed compactly, x 10th to 90th percentile between 250 and 610 um wide.
+
+=============================================  ==========  ========  ==========  ========  ========
+Run (401.94 um spine, engine abstract)         Busiest     Overflow  Die over    Peak      Worst
+                                               cut, nets   (tracks)  capacity              setup
+=============================================  ==========  ========  ==========  ========  ========
+Flat composer                                  1,536       108,629   12.7%       597%      +0.26 ns
+Four composers, no regions                     1,527       82,357    12.5%       617%      -0.18 ns
+Four composers, regions at 0.6                 3,892       494,641   40.5%       938%      -6.97 ns
+=============================================  ==========  ========  ==========  ========  ========
+
+These three runs used the engine's own abstract and timing views with its outline of
+1,404.48 x 970.20 um. A first try with the stand-in views and regions at 0.45 gave 3,545 nets,
+an overflow of 628,692 tracks and -5.71 ns. The expected count of about 1,000 nets at the
+busiest cut leaves out the composers' own wiring, which crosses every cut inside their regions.
+
 Not checked
 -----------
 
-The real engine abstract and timing views were not used. No run went past global route, and no
+The runs before the composer split used stand-in engine views. No run went past global route, and no
 detailed routing, clock tree or hold repair was tried. Timing at placement was taken without
 OCV derates. The cut counts come from pin spans, not from routed wires.
