@@ -3,6 +3,7 @@
   "files": [
     "rtl/pcl_pkg.sv",
     "rtl/pcl_clock_gate.sv",
+    "rtl/pcl_reset_mux.sv",
     "rtl/pcl_config_master.sv",
     "rtl/pcl_engine.sv",
     "rtl/pcl_header_input.sv",

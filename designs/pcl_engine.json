@@ -3,6 +3,7 @@
   "files": [
     "rtl/pcl_pkg.sv",
     "rtl/pcl_clock_gate.sv",
+    "rtl/pcl_reset_mux.sv",
     "rtl/pcl_sram_256x64.sv",
     "rtl/pcl_sram_512x64.sv",
     "rtl/pcl_trie_stage.sv",

@@ -40,7 +40,12 @@ module pcl_engine
     reset_q <= rst_n;
   end
 
-  assign reset_n = test_mode ? rst_n : reset_q;
+  pcl_reset_mux u_reset_mux (
+    .test_mode(test_mode),
+    .functional_n(reset_q),
+    .test_n(rst_n),
+    .reset_n(reset_n)
+  );
 
   // register the key
   logic key_valid_q;
@@ -158,6 +163,11 @@ module pcl_engine
   logic [103:0] exit0_payload;
   logic exit0_read;
   logic [7:0] exit0_address;
+  logic range_access;
+  logic range_write;
+  logic [RANGE_MAX_COUNT-1:0] range_select;
+  logic [63:0] range_wdata;
+  logic [31:0] range_ports;
 
   pcl_trie_stage #(
     .STAGE(0),
@@ -182,23 +192,20 @@ module pcl_engine
     .exit_payload(exit0_payload),
     .exit_read(exit0_read),
     .exit_address(exit0_address),
-    .exit_access(),
-    .exit_write(),
+    .exit_access(range_access),
+    .exit_write(range_write),
     .exit_index(),
-    .exit_data()
+    .exit_select(range_select),
+    .exit_data(range_wdata),
+    .exit_ports(range_ports)
   );
 
   // compare the ports
-  logic range_configure;
-  logic range_write;
   logic range_read;
   logic [RANGE_COUNT-1:0] range_match;
   logic [32:0] range_data;
 
-  assign range_configure = exit0_valid && exit0_context.bubble && exit0_context.mine
-                           && exit0_context.unit == RING_UNIT_RANGE;
-  assign range_write = range_configure && exit0_context.opcode == RING_WRITE;
-  assign range_read = range_configure && exit0_context.opcode == RING_READ;
+  assign range_read = range_access && !range_write;
 
   pcl_range_match #(
     .RANGE_COUNT(RANGE_COUNT)
@@ -206,12 +213,12 @@ module pcl_engine
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
-    .source_port(exit0_payload[103:88]),
-    .destination_port(exit0_payload[87:72]),
+    .source_port(range_ports[31:16]),
+    .destination_port(range_ports[15:0]),
     .match(range_match),
     .write(range_write),
-    .index(exit0_context.index[5:0]),
-    .write_data(exit0_payload[32:0]),
+    .select(range_select[RANGE_COUNT-1:0]),
+    .write_data(range_wdata[32:0]),
     .read_data(range_data)
   );
 
@@ -252,7 +259,9 @@ module pcl_engine
     .exit_access(),
     .exit_write(),
     .exit_index(),
-    .exit_data()
+    .exit_select(),
+    .exit_data(),
+    .exit_ports()
   );
 
   // start the source walk
@@ -298,7 +307,9 @@ module pcl_engine
     .exit_access(),
     .exit_write(),
     .exit_index(),
-    .exit_data()
+    .exit_select(),
+    .exit_data(),
+    .exit_ports()
   );
 
   // source levels 4 to 7
@@ -338,7 +349,9 @@ module pcl_engine
     .exit_access(rule_access),
     .exit_write(rule_write),
     .exit_index(rule_index),
-    .exit_data(rule_data)
+    .exit_select(),
+    .exit_data(rule_data),
+    .exit_ports()
   );
 
   // match rules and form the result

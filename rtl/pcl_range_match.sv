@@ -14,7 +14,7 @@ module pcl_range_match
   output logic [RANGE_COUNT-1:0] match,
 
   input  logic write,
-  input  logic [5:0] index,
+  input  logic [RANGE_COUNT-1:0] select,
   input  logic [32:0] write_data,
   output logic [32:0] read_data
 );
@@ -29,7 +29,7 @@ module pcl_range_match
     logic [15:0] port;
 
     // gate the bound registers
-    assign selected = write && index == 6'(range);
+    assign selected = write && select[range];
 
     pcl_clock_gate u_gate (
       .clk(clk),
@@ -58,13 +58,11 @@ module pcl_range_match
     assign match[range] = port >= low && port <= high;
   end
 
-  // read back one comparator
+  // read back the selected comparator
   always_comb begin
     read_data = 33'd0;
     for (int range = 0; range < RANGE_COUNT; range++) begin
-      if (index == 6'(range)) begin
-        read_data = bounds[range];
-      end
+      read_data = read_data | ({33{select[range]}} & bounds[range]);
     end
   end
 

@@ -18,6 +18,11 @@ module pcl_reset_sync (
   end
 
   // bypass in test mode
-  assign rst_sync_n = test_mode ? rst_n : second_n;
+  pcl_reset_mux u_reset_mux (
+    .test_mode(test_mode),
+    .functional_n(second_n),
+    .test_n(rst_n),
+    .reset_n(rst_sync_n)
+  );
 
 endmodule

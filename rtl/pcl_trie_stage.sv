@@ -32,12 +32,15 @@ module pcl_trie_stage
   output logic exit_access,
   output logic exit_write,
   output logic [8:0] exit_index,
-  output logic [63:0] exit_data
+  output logic [RANGE_MAX_COUNT-1:0] exit_select,
+  output logic [63:0] exit_data,
+  output logic [31:0] exit_ports
 );
 
   localparam int NIBBLE_LSB = 56 - 16 * STAGE;
   localparam bit TRIE_END = (STAGE % 2) == 1;
-  localparam bit RULE_ACCESS = STAGE == 3;
+  localparam bit EXIT_ACCESS = STAGE == 0 || STAGE == 3;
+  localparam logic [2:0] EXIT_UNIT = STAGE == 0 ? RING_UNIT_RANGE : RING_UNIT_RULE;
   localparam logic [2:0] OWN_UNIT = 3'(STAGE);
 
   logic phase;
@@ -195,12 +198,20 @@ module pcl_trie_stage
 
   assign own_read = current.busy && !last && hit;
 
-  // pass the slot on
+  // Decode a bubble's read-back in the cycle before it leaves, which takes the
+  // context multiplexer off the select of the 64 handover bits.
   logic read_back;
 
-  assign read_back = current.bubble && current.mine && current.opcode == RING_READ
-                     && current.unit == OWN_UNIT;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_back <= 1'b0;
+    end else begin
+      read_back <= upcoming.busy && upcoming_level == 2'd3 && upcoming.bubble && upcoming.mine
+                   && upcoming.opcode == RING_READ && upcoming.unit == OWN_UNIT;
+    end
+  end
 
+  // pass the slot on
   assign exit_valid = current.busy && last;
 
   always_comb begin
@@ -273,11 +284,13 @@ module pcl_trie_stage
 
     logic [PAYLOAD_WIDTH-1:0] payload;
 
+    // Select the data by the message alone. The two loads are never in the same cycle,
+    // and this keeps the entry decode, which arrives late, on the clock gate only.
     always_ff @(posedge payload_clk) begin
-      if (enter) begin
-        payload <= entry_payload;
-      end else begin
+      if (take_message) begin
         payload[63:0] <= message_data;
+      end else begin
+        payload <= entry_payload;
       end
     end
 
@@ -328,41 +341,55 @@ module pcl_trie_stage
     node_q <= bank_rdata;
   end
 
-  // register rule-bank accesses early
-  if (RULE_ACCESS) begin : g_rule_access
-    logic rule_access;
-    logic rule_clk;
+  // Register the access of the unit behind the last level one cycle early, so that the
+  // handover to the comparators (stage 0) or the rule bank (stage 3) starts from registers.
+  if (EXIT_ACCESS) begin : g_exit_access
+    logic exit_access_next;
+    logic exit_clk;
 
-    assign rule_access = upcoming.busy && upcoming.bubble && upcoming.mine
-                         && upcoming.unit == RING_UNIT_RULE && upcoming_level == 2'd3
-                         && (upcoming.opcode == RING_WRITE || upcoming.opcode == RING_READ);
+    assign exit_access_next = upcoming.busy && upcoming.bubble && upcoming.mine
+                              && upcoming.unit == EXIT_UNIT && upcoming_level == 2'd3
+                              && (upcoming.opcode == RING_WRITE || upcoming.opcode == RING_READ);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         exit_access <= 1'b0;
         exit_write <= 1'b0;
       end else begin
-        exit_access <= rule_access;
-        exit_write <= rule_access && upcoming.opcode == RING_WRITE;
+        exit_access <= exit_access_next;
+        exit_write <= exit_access_next && upcoming.opcode == RING_WRITE;
       end
     end
 
-    pcl_clock_gate u_rule_gate (
+    pcl_clock_gate u_exit_gate (
       .clk(clk),
-      .enable(rule_access),
+      .enable(exit_access_next),
       .test_enable(scan_en),
-      .gated_clk(rule_clk)
+      .gated_clk(exit_clk)
     );
 
-    always_ff @(posedge rule_clk) begin
+    // decode the comparator number here, off the read multiplexer
+    always_ff @(posedge exit_clk) begin
       exit_index <= upcoming.index;
+      exit_select <= RANGE_MAX_COUNT'(1) << upcoming.index[5:0];
       exit_data <= upcoming_payload[63:0];
     end
-  end else begin : g_no_rule_access
+  end else begin : g_no_exit_access
     assign exit_access = 1'b0;
     assign exit_write = 1'b0;
     assign exit_index = 9'd0;
+    assign exit_select = '0;
     assign exit_data = 64'd0;
+  end
+
+  // Copy the ports of the leaving slot in every cycle. The comparators then start
+  // from registers, and the copy equals the ports in the exit payload.
+  if (STAGE == 0) begin : g_exit_ports
+    always_ff @(posedge clk) begin
+      exit_ports <= upcoming_payload[PAYLOAD_WIDTH-1 -: 32];
+    end
+  end else begin : g_no_exit_ports
+    assign exit_ports = 32'd0;
   end
 
 endmodule
