@@ -52,6 +52,7 @@ report-pcl_engine:
 # Write the partition's timing views one corner at a time
 views-pcl_engine:
 	$(ENGINE_MAKE) run VIEW_SOURCE=3_place VIEW_CORNER=slow RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_slow
+	$(ENGINE_MAKE) run VIEW_SOURCE=3_place VIEW_CORNER=typ RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_typ
 	$(ENGINE_MAKE) run VIEW_SOURCE=3_place VIEW_CORNER=fast RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_fast
 
 # Place the top with the engine's abstract
@@ -81,8 +82,12 @@ early:
 	signoff run signoff/stewartia_pcl.toml -j $(THREADS) --early $(TOP_RESULTS)/3_place.def
 
 # Draw the placed layouts
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 pictures:
 	QT_QPA_PLATFORM=offscreen $(ENGINE_MAKE) run OPENROAD_EXE=openroad RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_PNG=$(TOP_FLOW)/stewartia_pcl_place.png \
+	  IMAGE_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(ENGINE_RESULTS)/pcl_engine.lef" \
+	  openroad -no_splash -exit $(PROJECT_DIR)/flow/stewartia_pcl/image.tcl
 
 # Checks run on every landing
 ci:

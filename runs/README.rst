@@ -14,7 +14,11 @@ S2     stewartia_pcl synthesis             +0.01 est  0           --    --      
 P1     pcl_engine    placement             -1.493     -588.7      --    --           --     1,362,626 die    engine_placement.rst
 P2     stewartia_pcl global route          +0.38      0           --    12.6% die    --     6,617,766 die    top_spine_congestion.rst
 P3     stewartia_pcl global route, ports   +0.39      0           --    13.0% die    --     6,617,766 die    top_spine_congestion.rst
+P4     pcl_engine    placement             +0.327     0           --    --           --     1,362,626 die    engine_placement.rst
+P5     stewartia_pcl placement             +0.51      0           --    --           --     6,637,992 die    top_spine_congestion.rst
 =====  ============  ====================  =========  ==========  ====  ===========  =====  ===============  ===========================
 
-The top-level rows rest on a stand-in abstract and timing view of the engine with the planned
-outline, so their slack and congestion are estimates.
+Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
+outline. P5 uses the abstract and timing views written from P4's placement, and its hold is not
+timed before the clock tree (-0.47 ns with ideal clocks). The synthesized cells in P4 and P5 are
+16,804 for the engine and 26,635 for the top, 93,851 with four engines, plus 24 SRAMs.

@@ -39,3 +39,22 @@ cell, and the stage handover), with their figures in the next record.
 Not done in this run: clock tree, hold, IR drop, routing. The node registers of the trie banks
 are not under their read-data pins as planned, because the 4-row bands between the facing
 macros cannot hold 128 of them. Their address paths met timing with +0.42 ns.
+
+After the RTL fixes
+-------------------
+
+The reset bypass now goes through a wrapper of the kit's multiplexer, so case analysis on
+``test_mode`` cuts ``rst_n`` from the reset tree, and stage 0 decodes the comparator access one
+cycle early into registers. Synthesis gives 16,804 cells and 4,284 registers.
+
+=================================  ===========  ==========
+Placement, slow corner, 5% OCV     WNS (ns)     TNS (ns)
+=================================  ===========  ==========
+First placement (P1)               -1.493       -588.7
+After the RTL fixes (P4)           +0.327       0
+=================================  ===========  ==========
+
+The worst path is now the rule bank's read (6.774 ns with derate) into its pin register, before
+any clock tree or SRAM clock advance. Hold into the SRAM data inputs reads -0.631 ns with ideal
+clocks. The floorplan check passes at 66.1% utilization after placement (61.2% at the start with
+this netlist).

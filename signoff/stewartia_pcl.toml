@@ -13,7 +13,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "pcl_engine"
 lef = "build/pnr/pcl_engine/results/ihp-sg13g2/pcl_engine/base/pcl_engine.lef"
-lib = { slow = "build/pnr/pcl_engine/results/ihp-sg13g2/pcl_engine/base/pcl_engine_slow.lib", fast = "build/pnr/pcl_engine/results/ihp-sg13g2/pcl_engine/base/pcl_engine_fast.lib" }
+lib = { slow = "build/pnr/pcl_engine/results/ihp-sg13g2/pcl_engine/base/pcl_engine_slow.lib", typical = "build/pnr/pcl_engine/results/ihp-sg13g2/pcl_engine/base/pcl_engine_typ.lib", fast = "build/pnr/pcl_engine/results/ihp-sg13g2/pcl_engine/base/pcl_engine_fast.lib" }
 
 [files]
 synth = "build/synth/stewartia_pcl/synth.v"

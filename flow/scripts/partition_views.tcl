@@ -3,7 +3,7 @@
 # Load one corner's libraries alone, because with both loaded the fast view
 # takes the slow corner's clock to output
 set corner $::env(VIEW_CORNER)
-set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+set libraries [dict get [dict create slow $::env(SLOW_LIB_FILES) typ $::env(TYP_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
 foreach library $libraries {
   read_liberty $library
 }
