@@ -15,7 +15,7 @@ P1     pcl_engine    placement             -1.493     -588.7      --    --      
 P2     stewartia_pcl global route          +0.38      0           --    12.6% die    --     6,617,766 die    top_spine_congestion.rst
 P3     stewartia_pcl global route, ports   +0.39      0           --    13.0% die    --     6,617,766 die    top_spine_congestion.rst
 P4     pcl_engine    placement             +0.327     0           --    --           --     1,362,626 die    engine_placement.rst
-P5     stewartia_pcl placement             +0.51      0           --    --           --     6,637,992 die    top_spine_congestion.rst
+P5     stewartia_pcl placement             +0.51      0           --    --           --     6,638,004 die    top_spine_congestion.rst
 =====  ============  ====================  =========  ==========  ====  ===========  =====  ===============  ===========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
