@@ -213,3 +213,56 @@ Second review
      - Bench case: counters cleared in mid-traffic with hits on them in the
        cycles around the access, the returned and later counts adding up to the
        hits sent.
+
+Findings after the first synthesis and placements
+=================================================
+
+These cases were found while the specification was checked against its own cycle table and
+while both levels were synthesized and placed. They have not yet had a review by people outside
+the design, which the later changes to the architecture still need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A rule-bank write executed in the first of its bubble's rule cycles
+       (E+32). A lookup whose slot came 3 cycles earlier reads its rules 2 and
+       3 at its E+36 and E+38, after the write, so it sees the new word
+       although its header came first.
+     - high
+     - The bubble's rule-bank access takes the last of its four rule cycles
+       (E+38), as the trie banks do. Its read data still reaches the result
+       at E+40.
+     - Not yet a directed bench case with a lookup 3 slots before a rule-bank
+       write. The random runs check the ordering rule on every lookup.
+   * - 20
+     - At 64 range comparators the engine has 21,261 cells and its partition
+       grows to about 1,513 x 970 um at 62% utilization, so the block becomes
+       7.15 mm2 at the planned spine, over the limit of 7 mm2.
+     - medium
+     - 48 comparators. The block is 6.64 mm2 at 1.21:1.
+     - Sizing record in runs/ and the floorplan check at placement.
+   * - 21
+     - The key composer's 52 byte selects (about 19,600 cells, 54% of the
+       top) do not fit the spine's west half beside the two counter SRAMs.
+       At placement 1,520 nets cross the busiest cut of the spine, against
+       about 790 planned, and global route overflows (12.5% of the die).
+     - high
+     - Open. Per-database composers and placement regions were tried and made
+       it worse. The remaining options are a smaller composer structure and a
+       different counter placement.
+     - Spine congestion record in runs/, global-route congestion report.
+   * - 22
+     - Synthesis built the engine's test-mode reset bypass with a consensus
+       term that case analysis on test_mode cannot block, so rst_n was timed
+       into every reset pin (-1.49 ns at placement).
+     - medium
+     - The bypass multiplexer is an instance of the kit's mux cell behind a
+       wrapper, at both levels.
+     - Engine placement timing report (run P4 in runs/).

@@ -199,8 +199,8 @@ groups. The tables hold 256 nodes per bank and 128 groups.
 Range comparators
 -----------------
 
-Each engine has RANGE_COUNT comparators, a parameter of pcl_engine that is set
-within 8 to 64 after the first synthesis (48 to start). Each comparator holds
+Each engine has RANGE_COUNT comparators, a parameter of pcl_engine that may lie
+within 8 to 64. It is 48, the most that keeps the block under 7 mm2 (see Sizes). Each comparator holds
 an inclusive low and high bound and selects the source or the destination
 port. All are compared at once into a match vector, and a rule refers to
 comparators by number. Changing RANGE_COUNT moves rule capacity, not
@@ -442,8 +442,8 @@ within the spine and the channels. The SRAMs' VDDARRAY supply joins VDD.
 Sizes
 -----
 
-The sizes below are first figures. They are derived again from the cell areas
-of the first synthesis, and the partition outlines are fixed at RTL freeze.
+The sizes below come from the first synthesis at the slow corner. The partition
+outlines are fixed at RTL freeze.
 
 The SRAM outlines are taken from the kit's LEF views.
 
@@ -455,31 +455,35 @@ Macro            Size (um)           Area (mm2)   Count  Total (mm2)
 512x32           416.64 x 191.34     0.0797       4      0.319
 ===============  ==================  ===========  =====  ===========
 
-An engine is estimated at about 3,100 scan flip-flops of 63.5 um2 and 21,000
-other cells of about 9.5 um2 on average, 0.396 mm2 of cells. The partition area
-follows from the cells at 62% utilization plus the SRAMs and their halos.
+The engine synthesizes to 18,298 cells at 48 comparators, of which 4,165 are
+flip-flops. With scan flip-flops (63.5 um2 in place of 49.0 um2) its cells take
+0.391 mm2. The partition area follows from the cells at 62% utilization plus
+the SRAMs and their halos. The SRAM column fixes the height and the area fixes
+the width.
 
 =====================================================  ============
 Partition item                                         Area (mm2)
 =====================================================  ============
-outline, 1,390 x 970 um                                1.348
+outline, 1,404.48 x 970.20 um                          1.363
+core, 4.80 um in from each edge                        1.334
 four 256x64 and one 512x64                             0.523
-40 um halos on five pin edges (784.48 um each)         0.157
-left for standard cells                                0.669
-cells at 62% of that                                   0.415
-cells estimated                                        0.396
+halos, 40 um on pin edges and 5 um on the others       0.181
+left for standard cells                                0.630
+cells at the start (62.05%)                            0.391
 =====================================================  ============
 
-The estimate fills 59% of the space, which leaves about 4% margin below the
-starting utilization. The SRAM column is 666.46 um tall, so 304 um of the
-970 um height remain for the two shared bands and the port band, and the logic
-column beside the stack is 605 um wide.
+Each comparator adds about 208 cells. At 64 comparators the engine has 21,261
+cells, which is nearer the planned 24,000, but its partition would be about
+1,513 um wide and the block about 7.15 mm2, over the limit. RANGE_COUNT is
+therefore 48, and the engine stays below its planned cell count. The SRAM
+column is 666.46 um tall, so about 304 um of the height remain for the two
+shared bands and the port band.
 
-The block is 2 x 1,390 + 25 = 2,805 um wide and 2 x 970 + 400 = 2,340 um tall
-(6.56 mm2, aspect 1.20), under the 7 mm2 that the chip allows. The spine and
-the two channels offer 1.171 mm2. The four counters and their 40 um pin-edge
-halos take 0.386 mm2, which leaves 0.785 mm2 for the top's 27,000 cells. At the
-engine's average cell area these need about 0.444 mm2, or 57% utilization.
+The block is 2 x 1,404.48 + 24.96 = 2,833.92 um wide and 2 x 970.20 + 401.94 =
+2,342.34 um tall (6.64 mm2, aspect 1.21), under the 7 mm2 that the chip allows.
+The channel is 52 Metal2 tracks and the spine 106 cell rows. The top
+synthesizes to 26,635 cells and 0.382 mm2 of standard cells. Of that, the key
+composer takes about 19,600 cells and 0.216 mm2.
 
 The spine height follows from the counters and the routing. A counter is
 191.34 um tall, which leaves about 104 um above and below it for the counter
@@ -488,8 +492,9 @@ fit within the west half of the spine (1,402 um) with room at both ends. The
 busiest cut of the spine carries about 790 nets (pass-through, four keys,
 results, ring and clock trunk). Beside a counter the 209 um without macro
 leaves 496 Metal3 tracks, and Metal5 offers 952 tracks over the whole height,
-less the power straps. The track count is checked in the global-route
-congestion report of the first top floorplan.
+less the power straps. The first placements showed about 1,520 nets at the
+busiest cut, because the key composer spreads across the spine, and global
+route overflows. This is an open item of the floorplan.
 
 Clocking
 ========
