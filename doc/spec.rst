@@ -259,14 +259,16 @@ range comparator           engine    E+8
 trie bank b                engine    E+8b+6
 rule bank                  engine    E+38
 default action, write      engine    E+40
-engine control, read       engine    E+40
+engine control, read       engine    E+3 (enable), E+40 (default)
 =========================  ========  ==============================
 
 A trie-bank or rule-bank access takes the last of the bubble's four cycles in
 that bank. For a trie bank this is the first cycle at which the message has
 surely arrived in all engines. For the rule bank an earlier cycle would let a
 lookup whose slot came 3 or 5 cycles before the write read its later rules
-after the write. Lookups interleave in each bank, so a table write cannot fall between
+after the write. A control read takes the enable bit when its message reaches the
+bubble (E+3), because an enable write of a later packet lands at that packet's
+E+4 and would otherwise reach the read before its E+40. Lookups interleave in each bank, so a table write cannot fall between
 two slots in all cases. The outcome for the lookups around a write is given in
 the interface description (section Ordering). Update tables make-before-break
 and write the pointer that links a new subtree last, so that a lookup inside

@@ -123,7 +123,7 @@ module pcl_engine
 
   pcl_clock_gate u_control_gate (
     .clk(clk),
-    .enable(default_write),
+    .enable(default_write || !reset_n),
     .test_enable(scan_en),
     .gated_clk(control_clk)
   );
@@ -133,6 +133,21 @@ module pcl_engine
       default_q <= 16'd0;
     end else begin
       default_q <= default_value;
+    end
+  end
+
+  // A control read takes the enable bit into its payload when its message is handed
+  // over. Later enable writes land from E+7 on, before the read completes at E+40, and
+  // sampling there would let the read see a write that came after it.
+  logic control_read;
+  logic [63:0] handover_data;
+
+  assign control_read = message_opcode == RING_READ && message_unit == RING_UNIT_CONTROL;
+
+  always_comb begin
+    handover_data = message_data;
+    if (control_read) begin
+      handover_data[CONTROL_ENABLE_BIT] = enable_q;
     end
   end
 
@@ -186,7 +201,7 @@ module pcl_engine
     .message_opcode(message_opcode),
     .message_unit(message_unit),
     .message_index(message_index),
-    .message_data(message_data),
+    .message_data(handover_data),
     .exit_valid(exit0_valid),
     .exit_context(exit0_context),
     .exit_payload(exit0_payload),
@@ -194,7 +209,6 @@ module pcl_engine
     .exit_address(exit0_address),
     .exit_access(range_access),
     .exit_write(range_write),
-    .exit_index(),
     .exit_select(range_select),
     .exit_data(range_wdata),
     .exit_ports(range_ports)
@@ -258,7 +272,6 @@ module pcl_engine
     .exit_address(exit1_address),
     .exit_access(),
     .exit_write(),
-    .exit_index(),
     .exit_select(),
     .exit_data(),
     .exit_ports()
@@ -306,7 +319,6 @@ module pcl_engine
     .exit_address(exit2_address),
     .exit_access(),
     .exit_write(),
-    .exit_index(),
     .exit_select(),
     .exit_data(),
     .exit_ports()
@@ -318,10 +330,6 @@ module pcl_engine
   logic [STAGE_WIDTH-1:0] exit3_payload;
   logic exit3_read;
   logic [7:0] exit3_address;
-  logic rule_access;
-  logic rule_write;
-  logic [8:0] rule_index;
-  logic [63:0] rule_data;
 
   pcl_trie_stage #(
     .STAGE(3),
@@ -346,11 +354,10 @@ module pcl_engine
     .exit_payload(exit3_payload),
     .exit_read(exit3_read),
     .exit_address(exit3_address),
-    .exit_access(rule_access),
-    .exit_write(rule_write),
-    .exit_index(rule_index),
+    .exit_access(),
+    .exit_write(),
     .exit_select(),
-    .exit_data(rule_data),
+    .exit_data(),
     .exit_ports()
   );
 
@@ -366,11 +373,6 @@ module pcl_engine
     .entry_payload(exit3_payload),
     .entry_read(exit3_read),
     .entry_address(exit3_address),
-    .entry_access(rule_access),
-    .entry_write(rule_write),
-    .entry_index(rule_index),
-    .entry_data(rule_data),
-    .enable(enable_q),
     .default_action(default_q),
     .default_write(default_write),
     .default_value(default_value),

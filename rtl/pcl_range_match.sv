@@ -28,12 +28,13 @@ module pcl_range_match
     logic [15:0] high;
     logic [15:0] port;
 
-    // gate the bound registers
+    // Keep the gate open during reset. The clear then reaches the bounds on a clock
+    // edge, also where the reset is already low when the clock starts.
     assign selected = write && select[range];
 
     pcl_clock_gate u_gate (
       .clk(clk),
-      .enable(selected),
+      .enable(selected || !rst_n),
       .test_enable(scan_en),
       .gated_clk(range_clk)
     );

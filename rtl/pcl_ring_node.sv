@@ -49,7 +49,7 @@ module pcl_ring_node
 
   pcl_clock_gate u_ring_gate (
     .clk(clk),
-    .enable(ring_in_valid),
+    .enable(ring_in_valid || !rst_n),
     .test_enable(scan_en),
     .gated_clk(ring_clk)
   );

@@ -15,12 +15,6 @@ module pcl_rule_stage
   input  logic entry_read,
   input  logic [7:0] entry_address,
 
-  input  logic entry_access,
-  input  logic entry_write,
-  input  logic [8:0] entry_index,
-  input  logic [63:0] entry_data,
-
-  input  logic enable,
   input  logic [15:0] default_action,
   output logic default_write,
   output logic [15:0] default_value,
@@ -108,6 +102,52 @@ module pcl_rule_stage
   assign own_read = current.busy && current.found && !hit_q[phase] && !last;
   assign own_address = {current.pointer[6:0], current_level + 2'd1};
 
+  // register bubble accesses early
+  context_t upcoming;
+  logic [1:0] upcoming_level;
+  logic [PAYLOAD_WIDTH-1:0] upcoming_payload;
+  logic upcoming_access;
+  logic access_q;
+  logic write_q;
+  logic [8:0] access_address_q;
+  logic [63:0] write_data_q;
+
+  assign upcoming = context_q[!phase];
+  assign upcoming_level = level_q[!phase];
+  assign upcoming_payload = payload_q[!phase];
+
+  // Take the last of the bubble's four rule cycles, as the trie banks do. An earlier
+  // cycle would let a lookup slotted before the bubble read its later rules new.
+  assign upcoming_access = upcoming.busy && upcoming.bubble && upcoming.mine
+                           && upcoming.unit == RING_UNIT_RULE && upcoming_level == 2'd2
+                           && (upcoming.opcode == RING_WRITE || upcoming.opcode == RING_READ);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_q <= 1'b0;
+      write_q <= 1'b0;
+    end else begin
+      access_q <= upcoming_access;
+      write_q <= upcoming_access && upcoming.opcode == RING_WRITE;
+    end
+  end
+
+  // Hold the write data and address until the next bubble access, so that they stay
+  // stable through the write edge.
+  logic access_clk;
+
+  pcl_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(upcoming_access),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_address_q <= upcoming.index;
+    write_data_q <= upcoming_payload[63:0];
+  end
+
   // update the slot contexts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,24 +187,16 @@ module pcl_rule_stage
     end
   end
 
-  // capture bubble read data
-  logic read_back;
-
-  assign read_back = current.busy && current.bubble && current.mine
-                     && current.opcode == RING_READ && current.unit == RING_UNIT_RULE
-                     && current_level == 2'd0;
-
+  // load the payloads
   for (genvar slot = 0; slot < 2; slot++) begin : g_payload
     logic enter;
-    logic take_rule;
     logic payload_clk;
 
     assign enter = entry_valid && phase == 1'(slot);
-    assign take_rule = read_back && phase == 1'(slot);
 
     pcl_clock_gate u_payload_gate (
       .clk(clk),
-      .enable(enter || take_rule),
+      .enable(enter),
       .test_enable(scan_en),
       .gated_clk(payload_clk)
     );
@@ -172,27 +204,23 @@ module pcl_rule_stage
     logic [PAYLOAD_WIDTH-1:0] payload;
 
     always_ff @(posedge payload_clk) begin
-      if (enter) begin
-        payload <= entry_payload;
-      end else begin
-        payload[63:0] <= rule_q;
-      end
+      payload <= entry_payload;
     end
 
     assign payload_q[slot] = payload;
   end
 
   // drive the rule bank
-  assign bank_enable = entry_read || own_read || entry_access;
-  assign bank_write = entry_access && entry_write;
-  assign bank_read = entry_read || own_read || (entry_access && !entry_write);
+  assign bank_enable = entry_read || own_read || access_q;
+  assign bank_write = access_q && write_q;
+  assign bank_read = entry_read || own_read || (access_q && !write_q);
   assign bank_address = ({9{entry_read}} & {entry_address[6:0], 2'd0})
                         | ({9{own_read}} & own_address)
-                        | ({9{entry_access}} & entry_index);
+                        | ({9{access_q}} & access_address_q);
 
   // check that the schedule never collides
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({entry_read, own_read, entry_access}));
-  assert property (@(posedge clk) disable iff (!rst_n) !(entry_valid && current.busy && !last));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({entry_read, own_read, access_q}));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(entry_valid && current.busy && !last));
 
   pcl_sram_512x64 u_bank (
     .clk(clk),
@@ -200,7 +228,7 @@ module pcl_rule_stage
     .write(bank_write),
     .read(bank_read),
     .addr(bank_address),
-    .wdata(entry_data),
+    .wdata(write_data_q),
     .rdata(bank_rdata)
   );
 
@@ -258,11 +286,14 @@ module pcl_rule_stage
     end
   end
 
+  // The rule word of a read arrives in the result cycle itself and bypasses the payload.
   always_comb begin
     if (!configure || current.opcode != RING_READ || current.unit == 3'd7) begin
       read_data = 64'd0;
     end else if (control) begin
-      read_data = 64'({enable, default_action});
+      read_data = 64'({current_payload[CONTROL_ENABLE_BIT], default_action});
+    end else if (current.unit == RING_UNIT_RULE) begin
+      read_data = rule_q;
     end else begin
       read_data = current_payload[63:0];
     end

@@ -31,7 +31,6 @@ module pcl_trie_stage
 
   output logic exit_access,
   output logic exit_write,
-  output logic [8:0] exit_index,
   output logic [RANGE_MAX_COUNT-1:0] exit_select,
   output logic [63:0] exit_data,
   output logic [31:0] exit_ports
@@ -39,8 +38,7 @@ module pcl_trie_stage
 
   localparam int NIBBLE_LSB = 56 - 16 * STAGE;
   localparam bit TRIE_END = (STAGE % 2) == 1;
-  localparam bit EXIT_ACCESS = STAGE == 0 || STAGE == 3;
-  localparam logic [2:0] EXIT_UNIT = STAGE == 0 ? RING_UNIT_RANGE : RING_UNIT_RULE;
+  localparam bit EXIT_ACCESS = STAGE == 0;
   localparam logic [2:0] OWN_UNIT = 3'(STAGE);
 
   logic phase;
@@ -306,8 +304,8 @@ module pcl_trie_stage
                         | ({8{access_q}} & access_address_q);
 
   // check that the schedule never collides
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({entry_read, own_read, access_q}));
-  assert property (@(posedge clk) disable iff (!rst_n) !(entry_valid && current.busy && !last));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({entry_read, own_read, access_q}));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(entry_valid && current.busy && !last));
 
   pcl_sram_256x64 u_bank (
     .clk(clk),
@@ -341,14 +339,14 @@ module pcl_trie_stage
     node_q <= bank_rdata;
   end
 
-  // Register the access of the unit behind the last level one cycle early, so that the
-  // handover to the comparators (stage 0) or the rule bank (stage 3) starts from registers.
+  // Register the comparator access one cycle early, so that the handover to the
+  // comparators starts from registers.
   if (EXIT_ACCESS) begin : g_exit_access
     logic exit_access_next;
     logic exit_clk;
 
     assign exit_access_next = upcoming.busy && upcoming.bubble && upcoming.mine
-                              && upcoming.unit == EXIT_UNIT && upcoming_level == 2'd3
+                              && upcoming.unit == RING_UNIT_RANGE && upcoming_level == 2'd3
                               && (upcoming.opcode == RING_WRITE || upcoming.opcode == RING_READ);
 
     always_ff @(posedge clk) begin
@@ -370,14 +368,12 @@ module pcl_trie_stage
 
     // decode the comparator number here, off the read multiplexer
     always_ff @(posedge exit_clk) begin
-      exit_index <= upcoming.index;
       exit_select <= RANGE_MAX_COUNT'(1) << upcoming.index[5:0];
       exit_data <= upcoming_payload[63:0];
     end
   end else begin : g_no_exit_access
     assign exit_access = 1'b0;
     assign exit_write = 1'b0;
-    assign exit_index = 9'd0;
     assign exit_select = '0;
     assign exit_data = 64'd0;
   end
