@@ -16,9 +16,12 @@ P2     stewartia_pcl global route          +0.38      0           --    12.6% di
 P3     stewartia_pcl global route, ports   +0.39      0           --    13.0% die    --     6,617,766 die    top_spine_congestion.rst
 P4     pcl_engine    placement             +0.327     0           --    --           --     1,362,626 die    engine_placement.rst
 P5     stewartia_pcl placement             +0.51      0           --    --           --     6,638,004 die    top_spine_congestion.rst
+P6     pcl_engine    placement             +0.064     0           --    --           --     1,362,626 die    engine_placement.rst
+P7     stewartia_pcl placement             -0.48      -0.54       --    --           --     6,638,004 die    top_placement.rst
 =====  ============  ====================  =========  ==========  ====  ===========  =====  ===============  ===========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
 outline. P5 uses the abstract and timing views written from P4's placement, and its hold is not
 timed before the clock tree (-0.47 ns with ideal clocks). The synthesized cells in P4 and P5 are
-16,804 for the engine and 26,635 for the top, 93,851 with four engines, plus 24 SRAMs.
+16,804 for the engine and 26,635 for the top, 93,851 with four engines, plus 24 SRAMs. P6 and
+P7 follow the fixes of the bench faults, with 16,646 engine cells (93,219 in all).

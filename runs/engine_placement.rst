@@ -58,3 +58,8 @@ The worst path is now the rule bank's read (6.774 ns with derate) into its pin r
 any clock tree or SRAM clock advance. Hold into the SRAM data inputs reads -0.631 ns with ideal
 clocks. The floorplan check passes at 66.1% utilization after placement (61.2% at the start with
 this netlist).
+
+After the bench faults were fixed (run P6), the engine has 16,646 cells and places with a worst
+setup slack of +0.064 ns and TNS 0. The worst path now runs from the engine's reset register into
+the rule stage's result register (a synchronous reset through the read-data select that the
+rule-bank access now feeds at E+39). The floorplan check passes at 66.0% after placement.
