@@ -57,6 +57,7 @@
       "+test=reset_counter",
       "+test=reset_table",
       "+test=reset_short",
+      "+test=isolation",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -828,9 +828,7 @@ package pcl_model_pkg;
     function int pass_through_state(int cycle);
       if (cycle < check_from)
         return -1;
-      if (cycle == reset_fall + 2)
-        return 2;
-      if (cycle >= reset_fall + 3 && (pin_low || cycle <= reset_rise + 3))
+      if (cycle >= reset_fall + 2 && (pin_low || cycle <= reset_rise + 3))
         return 0;
       return 1;
     endfunction

@@ -140,8 +140,6 @@ module pcl_tb;
       fail($sformatf("pt_out %h expected %h", pt_out, pt_history[(cycle - 2) % 4]));
     if (state == 0 && pt_out !== '0)
       fail($sformatf("pt_out %h expected 0 in reset", pt_out));
-    if (state == 2 && pt_out !== '0 && pt_out !== pt_history[(cycle - 2) % 4])
-      fail($sformatf("pt_out %h expected 0 or %h as reset starts", pt_out, pt_history[(cycle - 2) % 4]));
   endfunction
 
   // one clock cycle: check the outputs, then drive the inputs
@@ -372,6 +370,7 @@ module pcl_tb;
       "reset_counter": test_reset_counter();
       "reset_table": test_reset_table();
       "reset_short": test_reset_short();
+      "isolation": test_isolation();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -594,3 +594,136 @@ task automatic test_workload();
   $display("FIGURE latency_cycles %0d", latency_min);
   sweep_all();
 endtask
+
+// a lookup of one rule with its key bytes moved to other window bytes
+task automatic lookup_moved(pcl_rule rule, int layout[12], bit near_miss, int gap = 4);
+  bit [319:0] window;
+  bit [319:0] moved;
+  window = rule_window(rule, near_miss);
+  moved = window;
+  for (int j = 0; j < 12; j++)
+    moved[8*layout[j] +: 8] = window[8*(12 + j) +: 8];
+  send(2'd0, moved, gap);
+endtask
+
+// short directed checks of single registers, words and cycles
+task automatic test_isolation();
+  pcl_rule rules[$];
+  int layout[2][12] = '{'{32, 33, 34, 35, 36, 37, 38, 39, 24, 25, 26, 27},
+                        '{24, 25, 26, 27, 28, 29, 30, 31, 32, 33, 34, 35}};
+  int spare[3];
+  int found;
+
+  // comparators written one at a time, then all read back
+  $display("isolation: range comparators");
+  for (int k = 0; k < 4; k++)
+    for (int i = 0; i < 8; i++)
+      write(config_address(k, UNIT_RANGE, i), {31'h0, i[0], 16'h4000 + 16'(k * 256 + i), 16'(k * 256 + i)}, 4 + i % 2);
+  for (int pass = 0; pass < 2; pass++)
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 8; i++)
+        read(config_address(k, UNIT_RANGE, i), 4 + pass);
+  for (int i = 30; i < 35; i++) begin
+    write(config_address(0, UNIT_RANGE, i), {31'h0, 1'b1, 16'h8000 + 16'(i), 16'(i * 3)}, 4 + i % 3);
+    read(config_address(0, UNIT_RANGE, i));
+  end
+  for (int i = 30; i < 35; i++)
+    read(config_address(0, UNIT_RANGE, i), 5);
+
+  // top accesses right after engine accesses
+  $display("isolation: top after engine");
+  for (int k = 0; k < 4; k++) begin
+    write(config_address(k, UNIT_CONTROL, 0), {47'h0, 1'b0, 16'hC100 + 16'(k)});
+    write(config_address(k, UNIT_RULE, 3), 64'h7700_0000_0000_0000 | 64'(k + 1));
+    write(config_address(k, 0, 3), 64'h0066_0000_0000_0000 | 64'(k + 9));
+  end
+  for (int k = 0; k < 4; k++)
+    for (int gap = 4; gap < 6; gap++) begin
+      read(config_address(k, UNIT_CONTROL, 0), gap);
+      read(config_address(TARGET_TOP, UNIT_STATUS, 0), gap);
+      write(config_address(k, UNIT_RULE, 3), 64'h7700_0000_0000_0000 | 64'(k + 1), gap);
+      read(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16*k + 2), gap);
+      read(config_address(k, UNIT_RULE, 3), gap);
+      write(config_address(TARGET_TOP, UNIT_STATUS, 0), 0, gap);
+      read(config_address(k, 0, 3), gap);
+      write(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16*k + 2), 64'd14, gap);
+      lookup(32'h0102_0304, 32'h0506_0708, 0, 0, 6, gap);
+      read(config_address(TARGET_TOP, 5, 0), gap);
+      write(config_address(k, UNIT_CONTROL, 0), {47'h0, 1'b0, 16'hC100 + 16'(k)}, gap);
+      read(config_address(4 + k, UNIT_CONTROL, 0), gap);
+    end
+
+  // counters on both halves of each database's counter space
+  $display("isolation: counters above 128");
+  load_directed();
+  for (int k = 0; k < 4; k++) begin
+    for (int i = 0; i < database[k].size(); i++)
+      if (i % 2 == 1 && database[k][i].counter < 128)
+        database[k][i].counter += 128;
+    images[k] = build(database[k], images[k].default_action);
+    load(k, images[k]);
+  end
+  idle(8);
+  lookup_rules(2);
+  sweep_all();
+
+  // neighbour trie words, with lookups between the accesses
+  $display("isolation: trie words");
+  for (int k = 2; k < 4; k++)
+    for (int b = 0; b < 4; b++) begin
+      found = 0;
+      for (int w = 255; w >= 0 && found < 3; w--)
+        if (!images[k].node_used[b][w] && !images[k].avoid_node[b][w]) begin
+          spare[found] = w;
+          found++;
+        end
+      for (int n = 0; n < found; n++) begin
+        write(config_address(k, b, spare[n]), 64'h1234_0000_0000_0000 | 64'(k * 1000 + b * 100 + n));
+        send(2'd0, rule_window(database[k][n % database[k].size()]));
+        send(2'd0, rule_window(database[k][(n + 1) % database[k].size()], 1), 5);
+      end
+      for (int n = 0; n < found; n++) begin
+        read(config_address(k, b, spare[n]));
+        send(2'd0, rule_window(database[k][n % database[k].size()]));
+      end
+    end
+  lookup_rules(1);
+
+  // key bytes taken from window bytes 24 to 39
+  $display("isolation: byte selects");
+  for (int pass = 0; pass < 2; pass++)
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 12; j++)
+        write(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16*k + j), 64'(layout[pass][j]));
+      idle(8);
+      for (int i = 0; i < database[k].size(); i++) begin
+        lookup_moved(database[k][i], layout[pass], 0);
+        lookup_moved(database[k][i], layout[pass], 1);
+      end
+      for (int j = 0; j < 12; j++)
+        write(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16*k + j), 64'(12 + j));
+      read(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16*k + 11));
+    end
+
+  // a slot after a long idle, then pairs five cycles apart
+  $display("isolation: slot spacing after idle");
+  for (int n = 0; n < 24; n++) begin
+    idle(8 + n % 5);
+    send(2'd0, rule_window(database[n % 4][n % database[n % 4].size()]), 4 + n % 2);
+    send(2'd0, rule_window(database[(n + 1) % 4][0]), 5);
+    if (n % 3 == 0)
+      write(config_address(n % 4, UNIT_RULE, 5), 64'(n), 5);
+    send(2'd0, rule_window(database[(n + 2) % 4][0], n % 2 == 1), 4);
+    read(config_address(n % 4, UNIT_RULE, 5), 5);
+  end
+  sweep_all();
+
+  // pass-through around resets
+  $display("isolation: resets");
+  for (int n = 0; n < 4; n++) begin
+    idle(n);
+    reset_pulse(8 + n);
+    idle(7);
+    lookup(32'h0102_0304, 32'h0506_0708);
+  end
+endtask
