@@ -26,3 +26,8 @@ name = "clk"
 modes = ["scan_shift", "scan_capture"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.25]
+
+# partition outline fixed at RTL freeze: 1,404.48 x 970.20 um at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1362700

@@ -73,3 +73,8 @@ min = 32.5
 [[goal]]
 figure = "bench_latency_cycles"
 max = 49
+
+# block outline fixed at RTL freeze: 2,833.92 x 2,342.34 um, two partitions, a 24.96 um channel and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 6638100
