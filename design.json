@@ -9,7 +9,7 @@
     "rtl/pcl_header_input.sv",
     "rtl/pcl_hit_counter.sv",
     "rtl/pcl_issue.sv",
-    "rtl/pcl_key_composer.sv",
+    "rtl/pcl_key_crossbar.sv",
     "rtl/pcl_merge.sv",
     "rtl/pcl_pass_through.sv",
     "rtl/pcl_range_match.sv",

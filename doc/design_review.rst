@@ -314,3 +314,94 @@ the design, which the later changes to the architecture still need.
        refused by the design check, and a real register would change the
        frozen netlist.
      - Gate-level simulation of the top's sign-off run (run R3).
+
+Review of the revision after the first full pass
+================================================
+
+The first full pass left the top unroutable, and the revision that followed
+shares each key crossbar between two databases, plans the spine around the
+smaller composer, measures skew over flip-flops alone and moves the top's input
+registers onto an early clock branch. A reviewer who had no part in the
+revision worked cases through it by reading, and the revision carries the
+fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - The header input register loads the header bus in every cycle. A
+       lookup on the port in cycle 100 with d = 0 has two keys composed in
+       cycle 101, and the register then loads the idle bus (or a header
+       dropped for spacing) at the end of 101. The other two keys are composed
+       from that in 102, so both are wrong, and with d = 1 all four are. A
+       ring message built from the register one cycle later would be wrong in
+       the same way, and the return check would compare it with the same wrong
+       copy.
+     - high
+     - The header register loads only on an accepted header and holds the
+       window until the next one. The ring message is still built at P+1 and
+       passes one more plain register, so the ring output register loads at
+       the end of P+2.
+     - Bench run ``+test=window_hold``: idle-bus noise and headers dropped
+       for spacing between accepted ones, at both issue delays, and a
+       configuration write followed by a lookup.
+   * - 28
+     - The 331 header inputs and 264 pass-through inputs each need about 0.2
+       to 0.3 ns of hold delay at the fast corner. One kit delay cell each is
+       595 cells of 14.5 to 16.3 um2, about 8,600 to 9,700 um2. With the shared
+       crossbars the top's cell area is about 345,000 um2, where 2% is about
+       6,900 um2.
+     - medium
+     - The input registers stand at their pins on a branch of the top's tree
+       that clocks them about 0.25 ns ahead of the mean arrival. This is paid
+       from their setup slack of about 4 ns (header) and 2.9 ns
+       (pass-through). Delay cells fix what remains, and the group counts in
+       the flat skew.
+     - The hold-buffer check at each level and flat, and the flat clock
+       report with the early group in it.
+   * - 29
+     - The west engines' result pins lie at x 522 to 664 um and their key
+       pins at 735 to 936 um, the north and south groups at the same x. Two
+       416.64 um counters side by side that both cover the result pins leave
+       one of them over the whole key span, under the crossbar. A cut there
+       crosses about 1,170 nets against 1,370 tracks, and the 906 nets that
+       are not the pass-through share about 955 tracks of the band.
+     - medium
+     - No macro stands under a crossbar. The counters of a half sit on either
+       side of its crossbar (for example x 140 to 557 um and 945 to 1,362 um
+       in the west half, mirrored in the east), and the spine track check
+       fails if a macro stands under a crossbar. The crossbar's cut then
+       plans about 64% of its tracks.
+     - The spine track check before placement, and a global route without
+       overflow.
+   * - 30
+     - The ring output register moves to P+2 and the status access stays at
+       P+1. A configuration packet in cycle 0 whose message returns corrupted
+       sets the ring error at the end of cycle 8. A status write in cycle 7
+       clears at the end of cycle 8, where the error wins, and a status read
+       in cycle 7 does not yet see the error. The interface allowed this only
+       for packets 4 to 6 cycles apart.
+     - low
+     - The interface description (section Ordering) gives 4 to 7 cycles for
+       the status read and the status write. From 8 cycles on, both are in
+       header order.
+     - Bench run ``+test=status_window``: status read and write 4, 7 and 8
+       cycles after a packet whose ring return is corrupted.
+   * - 31
+     - At the fast corner an SRAM input needs about 0.45 ns of hold, less the
+       clock advance, plus the 0.05 ns uncertainty. In run R3 the advance is
+       under 0.2 ns at fast for all 24 SRAMs, and flat hold misses by 26 ps at
+       the engines' stage-1 address pins. Reporting the advance at fast
+       alone, with the engine's layout kept as it was, leaves the miss open.
+     - medium
+     - SRAM input hold is budgeted at the fast corner, by a minimum clock
+       advance there or by delay cells at the SRAM input pins. The engine may
+       be laid out and signed off again for it with its RTL unchanged.
+     - Flat timing at the fast corner in every mode, and the engine's
+       sign-off run.

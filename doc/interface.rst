@@ -69,7 +69,7 @@ Results
 =======
 
 Every accepted header produces exactly one result. res_valid is 1 for one
-cycle, 48 cycles after the cycle in which the header was on the port, and
+cycle, 49 cycles after the cycle in which the header was on the port, and
 results leave in header order. res_type and res_tag repeat the header's type
 and tag. While res_valid is 0, res_type, res_tag and res_action are 0.
 
@@ -360,9 +360,14 @@ were on the port. Where the outcome is free, the testbench accepts either.
      - Free. Each of these drops may or may not be in the returned count, and
        may or may not survive the clearing write. Earlier drops are counted
        before the access and later drops after it.
-   * - Status write and the ring check of a configuration packet whose header
-       came 4 to 6 cycles before
-     - Free. An error from that packet may be set after the clear.
+   * - Status read or write and the ring check of a configuration packet whose
+       header came 4 to 7 cycles before
+     - Free. A read may or may not return an error from that packet, and the
+       error may be set after the clearing write.
+   * - Status read or write and the ring check of a configuration packet whose
+       header came 8 or more cycles before
+     - Header order. A read returns an error from that packet, and a write
+       clears it.
    * - Any request to a reserved target, unit or index
      - No effect. A read returns 0. The packet still takes a slot.
    

@@ -10,7 +10,7 @@ chip. It looks up each packet in four rule databases at once (ingress ACL,
 egress ACL, QoS and policy routing) and returns one 16-bit action from each.
 It accepts one header every 4 cycles of the 130 MHz clock, which is
 32.5 million packets per second and line rate for the chip's two 10GbE ports.
-Each answer leaves the block 48 cycles after its header arrived, whatever the
+Each answer leaves the block 49 cycles after its header arrived, whatever the
 traffic. The block also carries the MAC cluster's 264-bit descriptor bus to the
 traffic manager through two register stages.
 
@@ -22,9 +22,9 @@ lookups. Engine k serves database k.
 ============  ==============  =============================  =========================================
 Level         Module          Instances                      Contents
 ============  ==============  =============================  =========================================
-top           stewartia_pcl   1                              header input, key composer, issue stage,
-                                                             configuration master, merge, hit counters,
-                                                             pass-through
+top           stewartia_pcl   1                              header input, two key crossbars, issue
+                                                             stage, configuration master, merge, hit
+                                                             counters, pass-through
 partition     pcl_engine      u_engine0 to u_engine3         four trie banks, range comparators,
                                                              rule bank, ring node
 ============  ==============  =============================  =========================================
@@ -50,7 +50,9 @@ composer picks 13 bytes out of the window for each database, giving a 104-bit
 key of source address, destination address, source port, destination port and
 protocol. The byte positions are configuration registers, and their reset
 values select the standard five-tuple offsets. The composer uses fixed
-offsets and does not read the IPv4 header length.
+offsets and does not read the IPv4 header length. It consists of two
+crossbars, each of which composes the keys of two databases in consecutive
+cycles (see Key crossbars).
 
 The four keys go to the four engines in the same cycle. Each engine walks its
 destination trie with the destination address, walks the source trie that
@@ -69,30 +71,32 @@ Pipeline
 ========
 
 The cycles below are counted from P, the cycle in which a header is on the
-port. The issue delay d is 0 or 1 (see Issue rule). S = P+2+d is the slot, the
-cycle in which the key is on the engine ports, and E = P+3+d is the cycle in
+port. The issue delay d is 0 or 1 (see Issue rule). S = P+3+d is the slot, the
+cycle in which the key is on the engine ports, and E = P+4+d is the cycle in
 which the engine's key register holds it. Each step in the table is registered
 at the end of the cycle given.
 
 ===================  ============================================================
 Cycle                Step
 ===================  ============================================================
-P                    header input register
-P+1                  key registers (byte select), ring output register,
-                     byte-select and status accesses
-S = P+2+d            key on the engine ports
-E = P+3+d            engine key register, enable sampled
+P                    header input register, loaded only for an accepted header
+P+1                  ring message stage, byte-select and status accesses
+P+1+d = S-2          key registers of databases 0 and 1
+P+2                  ring output register
+P+2+d = S-1          key registers of databases 3 and 2
+S = P+3+d            key on the engine ports
+E = P+4+d            engine key register, enable sampled
 E+2l                 read of trie level l (0 to 15) captured by bank l/4
 E+2l+1               node word of level l registered at the read-data pins
 E+8                  range match vector
 E+32+2i              read of rule i (0 to 3) of the group captured
 E+40                 engine result register
-E+41 = P+44+d        engine result on the engine ports, merge register
-P+45+d               hit-counter read of a lookup captured
-P+46+d               hit-counter read data registered
-P+47+d               incremented count captured
-P+47                 result port register
-P+48                 result on the port
+E+41 = P+45+d        engine result on the engine ports, merge register
+P+46+d               hit-counter read of a lookup captured
+P+47+d               hit-counter read data registered
+P+48+d               incremented count captured
+P+48                 result port register
+P+49                 result on the port
 ===================  ============================================================
 
 Levels 0 to 7 form the destination trie (banks 0 and 1) and levels 8 to 15
@@ -106,9 +110,10 @@ reached the farthest engine, so that comparator writes take effect at a single
 stage. Ports and protocol travel with the lookup until then and the match
 vector after it.
 
-The merge registers the engine results at the end of P+44+d and removes d, so
-all later stages are at fixed cycles. The 48 cycles leave one spare cycle
-against the 49 that the forwarding pipeline accepts.
+The merge registers the engine results at the end of P+45+d and removes d, so
+all later stages are at fixed cycles. The 49 cycles are the most that the
+forwarding pipeline accepts, so no stage may be added to the path from header
+to result.
 
 Issue rule
 ----------
@@ -117,16 +122,50 @@ A lookup reads each trie bank on four alternate cycles, so it holds a bank for
 7 cycles and two lookups can share the bank on opposite cycle parities. The
 rule bank is used in the same pattern. Headers can arrive on any cycle, so the
 issue stage delays a packet by one cycle when it would otherwise share parity
-with a recent slot. With S_last the previous slot, d is 1 when P+2-S_last is
+with a recent slot. With S_last the previous slot, d is 1 when P+3-S_last is
 even and less than 8, and 0 otherwise. The same slot is given to all four
 engines.
 
-Because accepted headers are at least 4 cycles apart, P+2-S_last is at least 3,
+Because accepted headers are at least 4 cycles apart, P+3-S_last is at least 3,
 and it is 3 only when the previous slot was delayed. Consecutive slots are
 therefore 3, 5, 7, or 8 and more cycles apart. A gap of 3 is always followed by
 a gap of at least 5, so any two slots that are not neighbours are at least 8
 cycles apart. A bank therefore holds at most two lookups at a time, on opposite
 parities.
+
+Key crossbars
+-------------
+
+Two crossbars in the spine compose the keys. Each has 13 byte selects of 8 bits
+from the 40-byte window, and each serves the two engines whose key pins face
+each other across the spine. Each database keeps its own 13 byte-select
+registers in the crossbar that serves it.
+
+===============  ========================  ========================
+Instance         First key, cycle S-2      Second key, cycle S-1
+===============  ========================  ========================
+u_crossbar_west  database 0 (u_engine0)    database 3 (u_engine3)
+u_crossbar_east  database 1 (u_engine1)    database 2 (u_engine2)
+===============  ========================  ========================
+
+In each of the two cycles the crossbar applies the byte selects of one database
+to the window and loads the result into that database's key register
+(key_first_q or key_second_q). The key register drives the engine's key pins
+and holds the key through the slot. A configuration slot loads a zero key into
+both. The issue stage gives the crossbars the two load strobes and the lookup
+flag, and all four keys reach their engines in the same slot.
+
+The header input register loads only on an accepted header and holds the
+window until the next one, so both keys of a pair come from the same header
+whatever the bus carries in between. A crossbar is busy in cycles S-2 and S-1
+of a slot, and slots are at least 3 cycles apart, so two packets never need it
+in the same cycle. With d = 1 the second key is composed at P+3, and the next
+header cannot be registered before the end of P+4, so the window is still
+held.
+
+A byte-select write takes effect at the end of P+1 of its own header. The
+compositions of an earlier lookup end by P-1 and those of a later one start at
+P+5 at the earliest, so byte-select writes are exactly in header order.
 
 Lookup
 ======
@@ -223,9 +262,11 @@ equals the message sent.
 
 Each configuration packet sends exactly one message, also when it addresses
 the top, a reserved target or a reserved unit. Those send a no-op. The top
-loads its ring output register at the end of P+1, engine k drives the message
-on its ring output during P+3+k, and the top registers the returned message at
-the end of P+6.
+builds the message at P+1 and passes it through one more register, so that it
+loads its ring output register at the end of P+2. Engine k drives the message
+on its ring output during P+4+k, and the top registers the returned message at
+the end of P+7. The return check runs in P+8 and sets the ring error at the end
+of that cycle.
 
 Bubbles
 -------
@@ -252,8 +293,8 @@ Access                     Level     Cycle
 =========================  ========  ==============================
 byte select                top       P+1
 status                     top       P+1
-hit counter, read          top       P+45
-hit counter, zero written  top       P+47
+hit counter, read          top       P+46
+hit counter, zero written  top       P+48
 engine enable, write       engine    E+4
 range comparator           engine    E+8
 trie bank b                engine    E+8b+6
@@ -279,11 +320,11 @@ Hit counters
 
 Each database has a 512x32 hit-counter SRAM in the top, addressed by the
 counter number of the matching rule. A lookup hit is counted by a
-read-modify-write from P+45+d to P+47+d. Slots are at least 3 cycles apart, so
+read-modify-write from P+46+d to P+48+d. Slots are at least 3 cycles apart, so
 the next read of the same counter comes after the write, and back-to-back hits
-on one rule count correctly. A configuration access runs at P+45 and P+47 for
-any d. The previous header's write is captured by P+44 at the latest and the
-next header's read no earlier than P+49, so the single port cannot collide. A
+on one rule count correctly. A configuration access runs at P+46 and P+48 for
+any d. The previous header's write is captured by P+45 at the latest and the
+next header's read no earlier than P+50, so the single port cannot collide. A
 counter write reads the old count and clears it in the same access, so no hit
 is lost between a read and a clear.
 
@@ -483,9 +524,13 @@ shared bands and the port band.
 
 The block is 2 x 1,404.48 + 24.96 = 2,833.92 um wide and 2 x 970.20 + 401.94 =
 2,342.34 um tall (6.64 mm2, aspect 1.21), under the 7 mm2 that the chip allows.
-The channel is 52 Metal2 tracks and the spine 106 cell rows. The top
-synthesizes to 26,635 cells and 0.382 mm2 of standard cells. Of that, the key
-composer takes about 19,600 cells and 0.216 mm2.
+The channel is 52 Metal2 tracks and the spine 106 cell rows. The first
+synthesis of the top gave 26,635 cells and 0.382 mm2 of standard cells, of
+which the key composer, then one crossbar per database, took about 19,600
+cells and 0.216 mm2. Two shared crossbars need half of its multiplexers and
+remove about 9,800 cells, so the top is planned at about 17,000 cells against
+the 27,000 that the requirements estimate. Every function of the top stays,
+and no logic is added to make up the difference.
 
 The spine height follows from the counters and the routing. A counter is
 191.34 um tall, which leaves about 104 um above and below it for the counter
@@ -678,7 +723,9 @@ static IR drop                              at most 3% per rail
 block                                       under 7 mm2, 1.2:1, channels at most 25 um
 partition utilization                       62% at the start
 cells in the block                          about 123,000 and 24 SRAMs as placed
-cells per level                             engine 24,000 and top 27,000, with
-                                            ceilings of 48,000 and 54,000
+cells per level                             engine 24,000 and top 27,000
+                                            estimated (top planned at about
+                                            17,000, see Sizes), with ceilings
+                                            of 48,000 and 54,000
 range comparators per engine                8 to 64, 48 planned
 ==========================================  =========================================

@@ -51,6 +51,8 @@ module pcl_config_master
   logic [15:0] drop_count;
   logic ring_error;
   ring_msg_t message;
+  logic message_valid;
+  logic [RING_WIDTH-1:0] message_q;
   logic [RETURN_AGE:3] sent_age;
   logic [RING_WIDTH-1:0] sent_copy;
   logic returned_valid;
@@ -126,15 +128,27 @@ module pcl_config_master
     message.data = request_data;
   end
 
+  // Stage the message for one cycle, so that engine k meets it k-d cycles
+  // after the bubble of a slot that starts at P+3+d.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      message_valid <= 1'b0;
+      message_q <= '0;
+    end else begin
+      message_valid <= header_valid & (header_type != TYPE_LOOKUP);
+      message_q <= message;
+    end
+  end
+
   // launch the message onto the ring
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
     end else begin
-      ring_out_valid <= header_valid & (header_type != TYPE_LOOKUP);
-      if (header_valid && header_type != TYPE_LOOKUP) begin
-        ring_out_data <= message;
+      ring_out_valid <= message_valid;
+      if (message_valid) begin
+        ring_out_data <= message_q;
       end
     end
   end

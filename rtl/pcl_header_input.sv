@@ -12,7 +12,7 @@ module pcl_header_input
   input  logic [7:0] hdr_tag,
   input  logic [HDR_WIDTH-1:0] hdr_data,
 
-  // accepted header, one cycle later
+  // accepted header, held until the next one
   output logic header_valid,
   output logic [1:0] header_type,
   output logic [7:0] header_tag,
@@ -53,16 +53,24 @@ module pcl_header_input
     end
   end
 
-  // Register the header in every cycle. Only header_valid qualifies it,
-  // which keeps hdr_valid off the enables of 330 flops.
+  // mark the accepted header for one cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_valid <= 1'b0;
+    end else begin
+      header_valid <= accept;
+    end
+  end
+
+  // Load the header only when it is accepted and hold it until the next one.
+  // The crossbars read it for up to three cycles after it is registered, while
+  // the bus may already carry idle values or a header dropped for spacing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       header_type <= '0;
       header_tag <= '0;
       header_data <= '0;
-    end else begin
-      header_valid <= accept;
+    end else if (accept) begin
       header_type <= hdr_type;
       header_tag <= hdr_tag;
       header_data <= hdr_data;

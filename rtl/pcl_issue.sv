@@ -6,18 +6,21 @@ module pcl_issue
   input  logic clk,
   input  logic rst_n,
 
-  // accepted header and its composed keys
+  // accepted header
   input  logic header_valid,
   input  logic header_lookup,
-  input  logic [ENGINE_COUNT-1:0][KEY_WIDTH-1:0] composed_key,
 
   // slot delay of this header
   output logic issue_delay,
 
-  // engine key ports
+  // crossbar strobes
+  output logic compose_first,
+  output logic compose_second,
+  output logic compose_lookup,
+
+  // engine slot flags
   output logic key_valid,
-  output logic key_cfg,
-  output logic [ENGINE_COUNT-1:0][KEY_WIDTH-1:0] key_data
+  output logic key_cfg
 );
 
   localparam logic [2:0] AGE_IDLE = 3'd7;
@@ -25,23 +28,23 @@ module pcl_issue
   logic [2:0] slot_age;
   logic delayed_valid;
   logic delayed_cfg;
-  logic next_valid;
-  logic next_cfg;
+  logic first_cfg;
+  logic second_cfg;
 
   // Delay a slot by one cycle when it would share trie-bank parity with a
-  // slot fewer than 8 cycles earlier. slot_age is the distance to the last
-  // slot, so the new slot would follow it by slot_age + 1.
+  // slot fewer than 8 cycles earlier. A slot started now would follow the
+  // last one by slot_age + 1.
   assign issue_delay = header_valid & slot_age[0] & (slot_age != AGE_IDLE);
 
-  // select the slot of the next cycle
-  assign next_valid = (header_valid & ~issue_delay) | delayed_valid;
-  assign next_cfg = (header_valid & ~issue_delay) ? ~header_lookup : delayed_cfg;
+  // start the first composition now or one cycle later
+  assign compose_first = (header_valid & ~issue_delay) | delayed_valid;
+  assign first_cfg = (header_valid & ~issue_delay) ? ~header_lookup : delayed_cfg;
 
   // track the distance to the last slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_age <= AGE_IDLE;
-    end else if (next_valid) begin
+    end else if (compose_first) begin
       slot_age <= '0;
     end else if (slot_age != AGE_IDLE) begin
       slot_age <= slot_age + 3'd1;
@@ -59,24 +62,28 @@ module pcl_issue
     end
   end
 
-  // drive the slot flags
+  // follow with the second composition
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compose_second <= 1'b0;
+      second_cfg <= 1'b0;
+    end else begin
+      compose_second <= compose_first;
+      second_cfg <= compose_first & first_cfg;
+    end
+  end
+
+  // A configuration slot composes a zero key in both cycles.
+  assign compose_lookup = compose_second ? ~second_cfg : ~first_cfg;
+
+  // drive the slot flags after the second composition
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       key_valid <= 1'b0;
       key_cfg <= 1'b0;
     end else begin
-      key_valid <= next_valid;
-      key_cfg <= next_valid & next_cfg;
-    end
-  end
-
-  // Load the keys once per header and hold them through a delayed slot.
-  // Configuration slots carry a zero key.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      key_data <= '0;
-    end else if (header_valid) begin
-      key_data <= header_lookup ? composed_key : '0;
+      key_valid <= compose_second;
+      key_cfg <= second_cfg;
     end
   end
 

@@ -36,9 +36,9 @@ module pcl_merge
 );
 
   // Records are stored at the end of age 2 and fetched at the end of
-  // FETCH_AGE. Headers are at least 4 cycles apart, so 11 can be stored.
-  localparam int FETCH_AGE = 43;
-  localparam int COUNTER_AGE = 44;
+  // FETCH_AGE. Headers are at least 4 cycles apart, so at most 11 wait at once.
+  localparam int FETCH_AGE = 44;
+  localparam int COUNTER_AGE = 45;
   localparam int RESULT_AGE = LATENCY - 1;
   localparam int RECORD_DEPTH = (FETCH_AGE - 2 + 3) / 4;
   localparam logic [3:0] LAST_ENTRY = 4'(RECORD_DEPTH - 1);
@@ -91,7 +91,7 @@ module pcl_merge
   assign incoming.engine_target = engine_target;
 
   // Stage the record for one cycle. This keeps header_valid, which already
-  // loads the engine keys, off the enables of the record store.
+  // drives the crossbar strobes, off the enables of the record store.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arriving <= '0;
@@ -138,7 +138,7 @@ module pcl_merge
     end
   end
 
-  // Mark the cycle in which the engine results arrive, 44 cycles after the
+  // Mark the cycle in which the engine results arrive, 45 cycles after the
   // header plus its issue delay. A register drives the capture enables
   // instead of the engine ports, which arrive late in the cycle.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,8 +150,8 @@ module pcl_merge
   end
 
   // Hold the engine results until the next header's results arrive, at
-  // age 48 at the earliest. They are still held when the port register
-  // loads at age 47, which removes the issue delay.
+  // age 49 at the earliest. They are still held when the port register
+  // loads at age 48, which removes the issue delay.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_data <= '0;

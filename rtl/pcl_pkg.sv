@@ -90,6 +90,6 @@ package pcl_pkg;
   localparam int RANGE_MAX_COUNT = 64;
 
   // fixed header-to-result latency in cycles
-  localparam int LATENCY = 48;
+  localparam int LATENCY = 49;
 
 endpackage

@@ -44,8 +44,10 @@ module stewartia_pcl
   logic [6:0] select_rdata;
   logic [ENGINE_COUNT-1:0] database_write;
   logic [ENGINE_COUNT-1:0][6:0] database_rdata;
-  logic [ENGINE_COUNT-1:0][KEY_WIDTH-1:0] composed_key;
   logic issue_delay;
+  logic compose_first;
+  logic compose_second;
+  logic compose_lookup;
   logic key_valid;
   logic key_cfg;
   logic [ENGINE_COUNT-1:0][KEY_WIDTH-1:0] key_data;
@@ -106,54 +108,43 @@ module stewartia_pcl
   end
   assign select_rdata = database_rdata[select_database];
 
-  // Compose each database's key in an instance of its own, so that the layout
-  // can place it in front of its engine.
-  pcl_key_composer u_key_composer0 (
+  // Compose the keys of engines 0 and 3 in the west crossbar and of engines
+  // 1 and 2 in the east one, each pair in two consecutive cycles. The key pins
+  // of a pair face each other across the spine.
+  pcl_key_crossbar u_crossbar_west (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
     .header_data(header_data),
-    .select_write(database_write[0]),
+    .compose_first(compose_first),
+    .compose_second(compose_second),
+    .compose_lookup(compose_lookup),
+    .select_write_first(database_write[0]),
+    .select_write_second(database_write[3]),
     .select_byte(select_byte),
     .select_wdata(select_wdata),
-    .select_rdata(database_rdata[0]),
-    .composed_key(composed_key[0])
+    .select_rdata_first(database_rdata[0]),
+    .select_rdata_second(database_rdata[3]),
+    .key_first(key_data[0]),
+    .key_second(key_data[3])
   );
 
-  pcl_key_composer u_key_composer1 (
+  pcl_key_crossbar u_crossbar_east (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
     .header_data(header_data),
-    .select_write(database_write[1]),
+    .compose_first(compose_first),
+    .compose_second(compose_second),
+    .compose_lookup(compose_lookup),
+    .select_write_first(database_write[1]),
+    .select_write_second(database_write[2]),
     .select_byte(select_byte),
     .select_wdata(select_wdata),
-    .select_rdata(database_rdata[1]),
-    .composed_key(composed_key[1])
-  );
-
-  pcl_key_composer u_key_composer2 (
-    .clk(clk),
-    .rst_n(rst_sync_n),
-    .scan_en(scan_en),
-    .header_data(header_data),
-    .select_write(database_write[2]),
-    .select_byte(select_byte),
-    .select_wdata(select_wdata),
-    .select_rdata(database_rdata[2]),
-    .composed_key(composed_key[2])
-  );
-
-  pcl_key_composer u_key_composer3 (
-    .clk(clk),
-    .rst_n(rst_sync_n),
-    .scan_en(scan_en),
-    .header_data(header_data),
-    .select_write(database_write[3]),
-    .select_byte(select_byte),
-    .select_wdata(select_wdata),
-    .select_rdata(database_rdata[3]),
-    .composed_key(composed_key[3])
+    .select_rdata_first(database_rdata[1]),
+    .select_rdata_second(database_rdata[2]),
+    .key_first(key_data[1]),
+    .key_second(key_data[2])
   );
 
   pcl_issue u_issue (
@@ -161,11 +152,12 @@ module stewartia_pcl
     .rst_n(rst_sync_n),
     .header_valid(header_valid),
     .header_lookup(header_type == TYPE_LOOKUP),
-    .composed_key(composed_key),
     .issue_delay(issue_delay),
+    .compose_first(compose_first),
+    .compose_second(compose_second),
+    .compose_lookup(compose_lookup),
     .key_valid(key_valid),
-    .key_cfg(key_cfg),
-    .key_data(key_data)
+    .key_cfg(key_cfg)
   );
 
   pcl_config_master u_config_master (
