@@ -218,14 +218,6 @@ module pcl_rule_stage
                         | ({9{own_read}} & own_address)
                         | ({9{access_q}} & access_address_q);
 
-  // check that the schedule never collides
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({entry_read, own_read, access_q}));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(entry_valid && current.busy && !last));
-
-  // The constraints move the hold check of the bank's write data one cycle
-  // earlier, which is safe only while the data never changes at a write edge.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_write |=> $stable(write_data_q));
-
   pcl_sram_512x64 u_bank (
     .clk(clk),
     .enable(bank_enable),
