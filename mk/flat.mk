@@ -47,31 +47,59 @@ flat-session-%:
 	exit $$status
 
 # Report the clock at both corners in functional mode
+CLOCK_DIR = $(FLAT_DIR)/clock
 clock-report:
-	@mkdir -p $(FLAT_DIR)/clock
-	@rm -f $(FLAT_DIR)/clock/*.row
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $(CLOCK_DIR)/*.row
 	@$(MAKE) --no-print-directory -k $(addprefix clock-session-,$(FLAT_CORNERS)) || true
-	@echo "clock-report: figures in ns, reports in $(FLAT_DIR)/clock"
-	@printf '%-5s %9s %9s %9s %9s  %s\n' corner taps insertion skew "SRAMs off" verdict
+	@echo "clock-report: figures in ns, reports in $(CLOCK_DIR)"
+	@printf '%-5s %9s %9s %9s %9s  %s\n' corner taps insertion skew "SRAMs out" verdict
 	@failed=0; \
 	for corner in $(FLAT_CORNERS); do \
-	  row=$(FLAT_DIR)/clock/clock_$$corner.row; \
+	  row=$(CLOCK_DIR)/clock_$$corner.row; \
 	  if [ -f $$row ]; then cat $$row; grep -q 'PASS$$' $$row || failed=1; \
-	  else printf '%-5s no result, see %s  FAIL\n' $$corner $(FLAT_DIR)/clock/clock_$$corner.log; failed=1; fi; \
+	  else printf '%-5s no result, see %s  FAIL\n' $$corner $(CLOCK_DIR)/clock_$$corner.log; failed=1; fi; \
 	done; \
+	echo "clock-report: SRAMs out counts the SRAM clock advances outside their window at slow, which is not judged"; \
 	if [ $$failed -ne 0 ]; then echo "clock-report: FAIL"; exit 1; fi; \
 	echo "clock-report: PASS"
 
 clock-session-%:
 	@echo "clock-report: $* corner started"
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $(CLOCK_DIR)/clock_$*.row $(CLOCK_DIR)/clock_$*.data
 	@start=$$(date +%s); \
-	FLAT_CORNER=$* FLAT_OUT=$(FLAT_DIR)/clock \
-	  $(FLAT_RUN) $(PROJECT_DIR)/scripts/clock_report.tcl > $(FLAT_DIR)/clock/clock_$*.log 2>&1; \
+	FLAT_CORNER=$* FLAT_OUT=$(CLOCK_DIR) \
+	  $(FLAT_RUN) $(PROJECT_DIR)/scripts/clock_report.tcl > $(CLOCK_DIR)/clock_$*.log 2>&1; \
 	status=$$?; \
-	grep -E '^clock_report: (tap spread|insertion|skew|SRAM clock|parasitics|summary|FAIL|PASS)' \
-	  $(FLAT_DIR)/clock/clock_$*.log | sed 's/^clock_report/clock-report: $*/'; \
+	grep -E '^clock_report: (sinks|early input|tap spread|insertion|skew|SRAM clock|parasitics|summary|FAIL|PASS)' \
+	  $(CLOCK_DIR)/clock_$*.log | sed 's/^clock_report/clock-report: $*/'; \
 	echo "clock-report: $* ended with exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# Write the tap-arrival report of a run from both corners' figures. A corner is
+# timed again only when its figures are missing or older than the layouts, and
+# its figures count even where the corner failed its limits. A missing input
+# is left to the session, which fails on it and writes no figures.
+TAP_REPORT ?= $(PROJECT_DIR)/runs/tap_arrival.rst
+RUN_NAME ?=
+RUN_COMMIT ?= $(shell git -C $(PROJECT_DIR) rev-parse --short HEAD 2>/dev/null)
+CLOCK_INPUTS = $(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
+  $(PROJECT_DIR)/scripts/clock_report.tcl $(PROJECT_DIR)/scripts/flat_timing.tcl
+
+.PHONY: tap-report tap-report-names
+tap-report: tap-report-names $(foreach corner,$(FLAT_CORNERS),$(CLOCK_DIR)/clock_$(corner).data)
+	@echo "tap-report: writing $(TAP_REPORT) for run $(RUN_NAME) at commit $(RUN_COMMIT)"
+	@tclsh $(PROJECT_DIR)/scripts/tap_report.tcl $(TAP_REPORT) "$(RUN_NAME)" "$(RUN_COMMIT)" \
+	  $(foreach corner,$(FLAT_CORNERS),$(CLOCK_DIR)/clock_$(corner).data)
+
+tap-report-names:
+	@test -n "$(RUN_NAME)" || { echo "tap-report: FAIL, set RUN_NAME to the run that made the layouts"; exit 1; }
+	@test -n "$(RUN_COMMIT)" || { echo "tap-report: FAIL, no commit for RUN_COMMIT"; exit 1; }
+
+$(CLOCK_DIR)/clock_%.data: $(wildcard $(CLOCK_INPUTS))
+	-@$(MAKE) --no-print-directory clock-session-$*
+	@test -f $@ || { echo "tap-report: FAIL, the $* corner wrote no figures, see $(CLOCK_DIR)/clock_$*.log"; exit 1; }
 
 # Show both checks failing on bad inputs
 FLAT_CASE_VARS = FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
@@ -83,4 +111,5 @@ flat-timing-bad:
 	@$(MAKE) --no-print-directory -C tests/cases/flat_partial_spef check $(FLAT_CASE_VARS)
 
 clock-report-bad:
-	@$(MAKE) --no-print-directory -C tests/cases/clock_late_tap check $(FLAT_CASE_VARS)
+	@$(MAKE) --no-print-directory -C tests/cases/clock_late_tap check $(FLAT_CASE_VARS) \
+	  FLAT_CASE_OUT=$(abspath $(FLAT_DIR))/cases
