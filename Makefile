@@ -100,26 +100,77 @@ signoff:
 	$(MAKE) --no-print-directory signoff-pcl_engine
 	$(MAKE) --no-print-directory signoff-stewartia_pcl
 
-# Write the block's abstract and timing views for chip integration, one corner a session
+# Write the block's abstract and timing views for chip integration, one corner a session,
+# from the extracted routed layout. The top's settings name no typical libraries, so the
+# typical session gets the counter memory's and the engine's here.
+SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+TOP_TYP_LIBS = $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib $(ENGINE_RESULTS)/pcl_engine_typ.lib
+TOP_VIEW_RUN = $(TOP_MAKE) BUILD_ROOT=$(BUILD_DIR) run VIEW_SOURCE=6_final RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl
 views-stewartia_pcl:
-	$(TOP_MAKE) run VIEW_SOURCE=6_final VIEW_CORNER=slow RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_slow
-	$(TOP_MAKE) run VIEW_SOURCE=6_final VIEW_CORNER=fast RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_fast
-
-# Hand-off views of both levels
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-handoff: views-stewartia_pcl
-	@mkdir -p $(HANDOFF_DIR)
-	@for level in pcl_engine stewartia_pcl; do \
-	  results=$(PNR_DIR)/$$level/results/ihp-sg13g2/$$level/base; \
-	  for view in 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def; do \
-	    test -f $$results/$$view || { echo "handoff: $$results/$$view is missing"; exit 1; }; \
-	    cp $$results/$$view $(HANDOFF_DIR)/$$level.$${view#6_final.}; \
-	  done; \
+	@for file in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(ENGINE_RESULTS)/pcl_engine_typ.lib; do \
+	  test -f $$file || { echo "views: $$file is missing, run make layout"; exit 1; }; \
 	done
-	cp $(ENGINE_RESULTS)/pcl_engine.lef $(ENGINE_RESULTS)/pcl_engine_slow.lib $(ENGINE_RESULTS)/pcl_engine_typ.lib \
-	  $(ENGINE_RESULTS)/pcl_engine_fast.lib $(HANDOFF_DIR)/
-	cp $(TOP_RESULTS)/stewartia_pcl.lef $(TOP_RESULTS)/stewartia_pcl_slow.lib $(TOP_RESULTS)/stewartia_pcl_fast.lib $(HANDOFF_DIR)/
-	@echo "handoff: views of both levels in $(HANDOFF_DIR)"
+	$(TOP_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(TOP_VIEW_RUN) VIEW_CORNER=typ ADDITIONAL_TYP_LIBS="$(TOP_TYP_LIBS)" RUN_LOG_NAME_STEM=views_typ
+	$(TOP_VIEW_RUN) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+
+# Hand-off views of both levels, with each mode's constraints written from the routed
+# layout, and a manifest that names each file's source and the make target that builds it
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_MODES := func scan_shift scan_capture
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.tsv
+ENGINE_VIEW_RUN = $(ENGINE_MAKE) run VIEW_SOURCE=6_final RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl
+
+# $(call handoff_file,SOURCE,FILE,VIEW,LEVEL,CORNER OR MODE,TARGET)
+define handoff_file
+	@test -f $(1) || { echo "handoff: $(1) is missing, run make $(6)"; exit 1; }
+	@cp $(1) $(HANDOFF_DIR)/$(2)
+	@printf '%s\t%s\t%s\t%s\t%s\t%s\n' '$(2)' '$(3)' '$(4)' '$(5)' '$(1)' '$(6)' >> $(HANDOFF_MANIFEST)
+	@echo "handoff: $(2) from $(1)"
+endef
+
+handoff: views-stewartia_pcl
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@for mode in $(HANDOFF_MODES); do \
+	  $(ENGINE_VIEW_RUN) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_MODE_SDC=$(PROJECT_DIR)/constraints/pcl_engine/$$mode.sdc \
+	    RUN_LOG_NAME_STEM=handoff_$$mode > /dev/null || \
+	    { echo "handoff: pcl_engine $$mode constraints FAILED, see $(ENGINE_FLOW)/logs/ihp-sg13g2/pcl_engine/base/handoff_$$mode.log"; exit 1; }; \
+	  $(TOP_VIEW_RUN) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_MODE_SDC=$(PROJECT_DIR)/constraints/stewartia_pcl/$$mode.sdc \
+	    RUN_LOG_NAME_STEM=handoff_$$mode > /dev/null || \
+	    { echo "handoff: stewartia_pcl $$mode constraints FAILED, see $(TOP_FLOW)/logs/ihp-sg13g2/stewartia_pcl/base/handoff_$$mode.log"; exit 1; }; \
+	  echo "handoff: $$mode constraints of both levels written"; \
+	done
+	@{ echo "# STEWARTIA-PCL hand-off views"; \
+	  echo "# The kit's extraction rules have one corner, so each level's SPEF is the one extraction for the slow, typ and fast corners."; \
+	  echo "# Liberty views have no port drivers. Mode constraints hold the drivers and loads, with the port budgets tied to the slow corner's registers."; \
+	  printf 'file\tview\tlevel\tcorner or mode\tsource\ttarget\n'; } > $(HANDOFF_MANIFEST)
+	$(call handoff_file,$(TOP_RESULTS)/6_final.gds,stewartia_pcl.gds,gds with the four partitions merged,stewartia_pcl,all,layout-stewartia_pcl)
+	$(call handoff_file,$(ENGINE_RESULTS)/6_final.gds,pcl_engine.gds,gds,pcl_engine,all,layout-pcl_engine)
+	$(call handoff_file,$(TOP_RESULTS)/stewartia_pcl.lef,stewartia_pcl.lef,lef,stewartia_pcl,all,views-stewartia_pcl)
+	$(call handoff_file,$(ENGINE_RESULTS)/pcl_engine.lef,pcl_engine.lef,lef,pcl_engine,all,views-pcl_engine)
+	$(call handoff_file,$(TOP_RESULTS)/stewartia_pcl_slow.lib,stewartia_pcl_slow.lib,liberty,stewartia_pcl,slow,views-stewartia_pcl)
+	$(call handoff_file,$(TOP_RESULTS)/stewartia_pcl_typ.lib,stewartia_pcl_typ.lib,liberty,stewartia_pcl,typ,views-stewartia_pcl)
+	$(call handoff_file,$(TOP_RESULTS)/stewartia_pcl_fast.lib,stewartia_pcl_fast.lib,liberty,stewartia_pcl,fast,views-stewartia_pcl)
+	$(call handoff_file,$(ENGINE_RESULTS)/pcl_engine_slow.lib,pcl_engine_slow.lib,liberty,pcl_engine,slow,views-pcl_engine)
+	$(call handoff_file,$(ENGINE_RESULTS)/pcl_engine_typ.lib,pcl_engine_typ.lib,liberty,pcl_engine,typ,views-pcl_engine)
+	$(call handoff_file,$(ENGINE_RESULTS)/pcl_engine_fast.lib,pcl_engine_fast.lib,liberty,pcl_engine,fast,views-pcl_engine)
+	$(call handoff_file,$(TOP_RESULTS)/6_final.v,stewartia_pcl.v,netlist,stewartia_pcl,all,layout-stewartia_pcl)
+	$(call handoff_file,$(ENGINE_RESULTS)/6_final.v,pcl_engine.v,netlist,pcl_engine,all,layout-pcl_engine)
+	$(call handoff_file,$(TOP_RESULTS)/6_final.spef,stewartia_pcl.spef,spef,stewartia_pcl,slow typ fast,layout-stewartia_pcl)
+	$(call handoff_file,$(ENGINE_RESULTS)/6_final.spef,pcl_engine.spef,spef,pcl_engine,slow typ fast,layout-pcl_engine)
+	$(call handoff_file,$(TOP_RESULTS)/6_final.def,stewartia_pcl.def,def,stewartia_pcl,all,layout-stewartia_pcl)
+	$(call handoff_file,$(ENGINE_RESULTS)/6_final.def,pcl_engine.def,def,pcl_engine,all,layout-pcl_engine)
+	$(call handoff_file,$(TOP_RESULTS)/stewartia_pcl_func.sdc,stewartia_pcl_func.sdc,sdc,stewartia_pcl,func,handoff)
+	$(call handoff_file,$(TOP_RESULTS)/stewartia_pcl_scan_shift.sdc,stewartia_pcl_scan_shift.sdc,sdc,stewartia_pcl,scan_shift,handoff)
+	$(call handoff_file,$(TOP_RESULTS)/stewartia_pcl_scan_capture.sdc,stewartia_pcl_scan_capture.sdc,sdc,stewartia_pcl,scan_capture,handoff)
+	$(call handoff_file,$(ENGINE_RESULTS)/pcl_engine_func.sdc,pcl_engine_func.sdc,sdc,pcl_engine,func,handoff)
+	$(call handoff_file,$(ENGINE_RESULTS)/pcl_engine_scan_shift.sdc,pcl_engine_scan_shift.sdc,sdc,pcl_engine,scan_shift,handoff)
+	$(call handoff_file,$(ENGINE_RESULTS)/pcl_engine_scan_capture.sdc,pcl_engine_scan_capture.sdc,sdc,pcl_engine,scan_capture,handoff)
+	$(MAKE) --no-print-directory check-lef-pins \
+	  LEF_CHECK_TOP_LEF=$(HANDOFF_DIR)/stewartia_pcl.lef LEF_CHECK_TOP_DEF=$(HANDOFF_DIR)/stewartia_pcl.def \
+	  LEF_CHECK_ENGINE_LEF=$(HANDOFF_DIR)/pcl_engine.lef LEF_CHECK_ENGINE_DEF=$(HANDOFF_DIR)/pcl_engine.def
+	@cd $(HANDOFF_DIR) && sha256sum $$(tail -n +5 manifest.tsv | cut -f1) > sha256sums.txt
+	@echo "handoff: $$(tail -n +5 $(HANDOFF_MANIFEST) | wc -l) views of both levels in $(HANDOFF_DIR), listed in manifest.tsv"
 
 # Place the top with the engine's abstract
 place-stewartia_pcl: $(BUILD_DIR)/synth/stewartia_pcl/synth.v

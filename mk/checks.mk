@@ -75,3 +75,38 @@ check-hold-buffers-bad:
 	    ENGINE_DEF=$(call layout_def,$(ENGINE_LAYOUT),pcl_engine) LEF_FILES="$(CHECK_LEFS)" \
 	    WORK_DIR=$(CHECK_DIR)/$$case || exit 1; \
 	done
+
+# Abstract pins of both levels, on the die edge and on the layer and side of the layout
+LEF_CHECK_TOP_LEF ?= $(TOP_RESULTS)/stewartia_pcl.lef
+LEF_CHECK_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+LEF_CHECK_ENGINE_LEF ?= $(ENGINE_RESULTS)/pcl_engine.lef
+LEF_CHECK_ENGINE_DEF ?= $(ENGINE_RESULTS)/6_final.def
+LEF_CHECK_LAYERS := Metal2 Metal3 Metal4 Metal5
+
+.PHONY: check-lef-pins check-lef-pins-bad
+check-lef-pins:
+	python3 $(PROJECT_DIR)/scripts/check_lef_pins.py --lef $(LEF_CHECK_TOP_LEF) --def $(LEF_CHECK_TOP_DEF) \
+	  --signal-layers $(LEF_CHECK_LAYERS) --supply-layer TopMetal2
+	python3 $(PROJECT_DIR)/scripts/check_lef_pins.py --lef $(LEF_CHECK_ENGINE_LEF) --def $(LEF_CHECK_ENGINE_DEF) \
+	  --signal-layers $(LEF_CHECK_LAYERS) --supply-layer TopMetal1
+
+# Show the check failing on an abstract with a pin inside the west edge
+check-lef-pins-bad:
+	@$(MAKE) --no-print-directory -C $(BAD_CASES)/lef_pin_off_edge check PROJECT_DIR=$(PROJECT_DIR)
+
+# Check the top's routed H-tree against its layer plan and clock rule
+HTREE_LAYOUT ?= $(wildcard $(TOP_RESULTS)/6_final.def)
+.PHONY: check-htree check-htree-bad
+check-htree:
+	@mkdir -p $(CHECK_DIR)
+	$(call layout_to_def,$(HTREE_LAYOUT),stewartia_pcl)
+	@{ LEF_FILES="$(CHECK_LEFS)" HTREE_LAYOUT=$(call layout_def,$(HTREE_LAYOUT),stewartia_pcl) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) $(PROJECT_DIR)/scripts/check_htree.tcl 2>&1; \
+	  echo $$? > $(CHECK_DIR)/check_htree.status; } | grep -v '^\[\(INFO\|WARNING\) ' | tee $(CHECK_DIR)/check_htree.log
+	@exit $$(cat $(CHECK_DIR)/check_htree.status)
+
+# Show the H-tree check failing on a layout whose H-tree nets lost their rule
+check-htree-bad:
+	$(call layout_to_def,$(HTREE_LAYOUT),stewartia_pcl)
+	@$(MAKE) --no-print-directory -C $(BAD_CASES)/htree_rule_dropped check PROJECT_DIR=$(PROJECT_DIR) \
+	  TOP_DEF=$(abspath $(call layout_def,$(HTREE_LAYOUT),stewartia_pcl)) WORK_DIR=$(abspath $(CHECK_DIR))/htree_rule_dropped

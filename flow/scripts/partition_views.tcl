@@ -1,4 +1,4 @@
-# Partition timing view and abstract
+# Timing views, abstract and mode constraints
 
 # Load one corner's libraries alone, because with both loaded the fast view
 # takes the slow corner's clock to output
@@ -16,26 +16,39 @@ set routed [file exists $spef]
 if {$routed} {
   read_spef $spef
 }
-
-# Read the constraints without port drivers, with budgets from the built tree
-set ::partition_view 1
 set ::clock_tree_built $routed
-read_sdc $::env(SDC_FILE)
-if {$routed} {
-  set_propagated_clock [all_clocks]
+
+# Write one mode's constraints as signed off, drivers included, with the port
+# budgets tied to this layout's registers. Otherwise write the timing view.
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  read_sdc $::env(VIEW_MODE_SDC)
+  if {$routed} {
+    set_propagated_clock [all_clocks]
+  }
+  set constraints $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$mode.sdc
+  write_sdc $constraints
+  puts "partition views: $mode constraints from $::env(VIEW_MODE_SDC) into $constraints"
 } else {
-  estimate_parasitics -placement
-}
+  # Read the constraints without port drivers, with budgets from the built tree
+  set ::partition_view 1
+  read_sdc $::env(SDC_FILE)
+  if {$routed} {
+    set_propagated_clock [all_clocks]
+  } else {
+    estimate_parasitics -placement
+  }
 
-# Write the view, with the clock source latency left to the top
-set_clock_latency -source 0 [all_clocks]
-set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-puts "partition views: $corner timing view from $::env(VIEW_SOURCE) into $view"
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
+  # Write the view, with the clock source latency left to the top
+  set_clock_latency -source 0 [all_clocks]
+  set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+  puts "partition views: $corner timing view from $::env(VIEW_SOURCE) into $view"
+  write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
 
-# Write the abstract once, with the slow view
-if {$corner eq "slow"} {
-  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
-  write_abstract_lef -bloat_occupied_layers $lef
-  puts "partition views: abstract $lef"
+  # Write the abstract once, with the slow view
+  if {$corner eq "slow"} {
+    set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    puts "partition views: abstract $lef"
+  }
 }

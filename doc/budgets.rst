@@ -1,0 +1,262 @@
+=====================
+STEWARTIA-PCL budgets
+=====================
+
+STEWARTIA-PCL is laid out in two levels. The top level ``stewartia_pcl`` owns the
+block's ports, the clock H-tree and the TopMetal2 supply straps, and places the engine
+partition ``pcl_engine`` four times around its spine. Each level is laid out and signed
+off alone, so the block's timing, clock, supply and size targets are split into a budget
+for each level. Flat timing over both levels then shows whether the shares add up.
+
+When you change a budget, change it at both levels and check it again with flat timing.
+Each figure below names the run that gave it, as listed in the run table (Runs). Run R1
+is the engine's layout and R3 the top's latest. The top is being floorplanned and
+routed again, so its figures will change. The last section names the make target that
+gives each new figure.
+
+Top ports
+=========
+
+A port budget is the delay outside the block, counted from the mean clock arrival at the
+block's registers, and you meet it on the chip's side of the port. The minimum delay is
+0 ns on every port. Every input is driven by sg13g2_buf_4 and every output drives 20 fF,
+in all modes. The clock has 0.25 ns of setup and 0.05 ns of hold uncertainty, and cell and
+wire delays are derated by 5% early and late.
+
+In function clk runs at 7.69 ns.
+
+=================  ============================================  =====  =====  =========  =========
+Interface          Ports                                         Side   Dir    Max (ns)   Min (ns)
+=================  ============================================  =====  =====  =========  =========
+header window      hdr_valid, hdr_type, hdr_tag, hdr_data        west   in     3.1        0
+pass-through in    pt_in                                         west   in     4.2        0
+results            res_valid, res_type, res_tag, res_action      east   out    3.5        0
+pass-through out   pt_out                                        east   out    3.8        0
+test inputs        scan_in, scan_en, test_mode                   south  in     3.1        0
+scan outputs       scan_out                                      south  out    3.5        0
+reset              rst_n                                         south  in     7.69       none
+=================  ============================================  =====  =====  =========  =========
+
+The test pins take the header and result budgets in function, so that the chain ends
+stay timed without an exception. rst_n is asynchronous and reaches only the first flop of
+the reset synchronizer. Its wire is bounded to one period with the clock latency ignored,
+and its hold is not checked.
+
+In both scan modes the tester drives clk at 20 ns, test_mode is 1, and scan_en is 1 in
+shift and 0 in capture. Every input but clk then has 8.0 ns and every output 8.0 ns, with
+a minimum of 0 ns.
+
+Engine ports
+============
+
+Every engine input goes straight into a register and every engine output comes straight
+from one, so each path across the partition edge has a register on both sides. The engine
+budgets are derived from that path and are the same in every mode, because the wires do
+not change with the mode.
+
+=====================================================  =====  ============  =========  =========
+Ports                                                  Dir    Modes         Max (ns)   Min (ns)
+=====================================================  =====  ============  =========  =========
+key_valid, key_cfg, key_data                           in     all           4.2        0
+ring_in_valid, ring_in_data                            in     all           4.2        0
+ring_out_valid, ring_out_data                          out    all           4.2        0
+result_valid, result_hit, result_rule, result_data     out    all           4.2        0
+rst_n                                                  in     func          4.2        0
+scan_in, scan_en, test_mode                            in     func          4.6        0
+scan_out                                               out    func          5.0        0
+rst_n, scan_in, scan_en, test_mode                     in     scan modes    9.5        0
+scan_out                                               out    scan modes    9.5        0
+=====================================================  =====  ============  =========  =========
+
+The engine sees the same drivers, loads, uncertainty and derate as the top's ports.
+
+Derivation
+----------
+
+A key, ring or result path has one clock period less the setup uncertainty between its
+two registers, 7.69 - 0.25 = 7.44 ns. The top's side needs about 1.9 ns for the clock to
+output, up to 2.5 mm of repeated wire at 0.45 ns/mm, 0.3 ns of register offset from the
+mean arrival and the derate. The engine's side needs about 1.0 ns for the port buffer, the
+setup of a scan flop, the offset and the derate. The spare 4.5 ns is split evenly.
+
+==============================================  ==========
+Share                                           ns
+==============================================  ==========
+period less setup uncertainty                   7.44
+top's side                                      1.9
+engine's side                                   1.0
+spare, split evenly                             4.5
+budget outside, 1.9 + 2.25 rounded up           4.2
+left inside the engine, 7.44 - 4.2              3.24
+ring hop between two engines, 7.44 - 2 x 3.24   0.96
+==============================================  ==========
+
+The 0.96 ns of a ring hop covers about 2 mm of wire between the pins of two engines that
+both use their whole budget. rst_n comes from the top's synchronizer register and takes the
+same 4.2 ns. The test pins are wired from the top's south pins, which adds up to 1.5 ns to
+the top's own budget: 3.1 + 1.5 = 4.6 ns in, 3.5 + 1.5 = 5.0 ns out, and 8.0 + 1.5 = 9.5 ns
+in the scan modes.
+
+Flat confirmation
+-----------------
+
+``make flat-timing`` times both routed netlists together with their extracted wires in
+every mode at the slow and fast corners, and reports the paths that cross a partition pin
+by kind. Run R3 gives the figures below in function.
+
+=================  ===============  ===============  ==============  ==============
+Paths              Setup slow (ns)  Setup fast (ns)  Hold slow (ns)  Hold fast (ns)
+=================  ===============  ===============  ==============  ==============
+top to engine      -0.419 (1)       +2.418           +0.692          +0.237
+engine to top      -0.243 (2)       +2.792           +0.746          +0.286
+engine to engine   +3.428           +5.803           +1.145          +0.416
+=================  ===============  ===============  ==============  ==============
+
+Numbers in parentheses count the endpoints that miss. The top-to-engine miss runs from
+scan_in[11] to the first flop of u_engine3's ring chain, and the engine-to-top misses run
+from u_engine0's result_valid to the address register of hit counter 0. Both lie on R3's
+unfinished route. In the scan modes every crossing path has at least +0.694 ns of setup and
++0.237 ns of hold. The flat run therefore confirms the budgets for hold in every mode, for
+the ring and for setup in the scan modes, but not yet for setup in function.
+
+Clock
+=====
+
+clk enters at the south middle of the block. The H-tree takes it to the four partition clk
+pins (the taps), each engine builds its own tree from its pin, and the top's registers hang
+on a branch from the spine's centre whose delay is balanced to a tap arrival plus the
+engine's insertion. Paths between the levels therefore see matched clocks.
+
+======================================  =====================  ==============================
+Quantity                                Budget                 Reached
+======================================  =====================  ==============================
+tap spread over the four clk pins       120 ps                 13 ps slow, 11 ps fast (R3)
+tap arrival, clk pin to partition pin   set by the H-tree      1.009 to 1.022 ns slow (R3)
+engine insertion, its pin to registers  2.1 ns                 2.265 ns mean, slow (R1)
+insertion, clk pin to any sink          at most 5.1 ns         3.578 ns slow, 1.549 ns fast (R3)
+skew over flops and clock gates, flat   0.6 ns                 1.116 ns slow, 0.476 ns fast (R3)
+SRAM clock advance                      0.3 ns +/- 0.1 ns      11 of 24 in the window at slow,
+                                                               none at fast (R3)
+======================================  =====================  ==============================
+
+The insertion at the partition pin is what the top builds to. The top's register branch
+is balanced to a tap plus 2.1 ns (``ENGINE_CLOCK_INSERTION``), taken from an earlier engine
+tree of 1.97 to 2.25 ns. R1's tree has 2.18 to 2.27 ns at its build, and the routed engine's
+mean register arrival is 2.265 ns at slow, so the engine's registers sit about 0.17 ns later
+than the top's branch assumes.
+
+The 0.6 ns skew limit is split between the levels.
+
+====================================  ==========  =================================================
+Share                                 Budget      Reached, flops and clock gates (R3, slow / fast)
+====================================  ==========  =================================================
+engine tree, within one partition     0.25 ns     1.103 ns / 0.465 ns
+top, taps and register branch         0.35 ns     0.957 ns / 0.387 ns
+of which the tap spread               0.12 ns     0.013 ns / 0.011 ns
+====================================  ==========  =================================================
+
+The engine's tree builder holds its register skew to 0.25 ns (90 ps at its build in R1).
+The shares are broken by the clock gates, whose pins arrive ahead of their registers by the
+gate's own delay and its subtree. The SRAM clock pins are kept out of the skew set and judged
+against their own window.
+
+SRAM hold
+=========
+
+The SRAMs' input hold is long. Up to a clock slew of 0.35 ns it stays within 1.1 ns at the
+slow corner and 0.45 ns at the fast corner, and these two figures are the budget of every
+SRAM input. Each SRAM clock pin arrives 0.3 ns ahead of the registers around it, which
+takes that much off the hold, and the hold uncertainty of 0.05 ns adds to it. A register
+that drives an SRAM input must therefore keep its old value for 0.45 - 0.3 + 0.05 =
+0.20 ns after its own clock edge at fast, and 0.85 ns at slow. Hold repair works to a
+further margin of 0.1 ns (``HOLD_SLACK_MARGIN``) at both levels.
+
+=======================  ============  ===================  ============================  ==========================
+Pin group                Pins          Kit hold, slow/fast  Exception                     Delay cells planned
+=======================  ============  ===================  ============================  ==========================
+engine A_ADDR            41 an engine  0.92 / 0.38 ns       none                          about 670 um2 (0.2%)
+engine A_DIN             320           1.01 / 0.38 ns       checked one cycle earlier     none
+engine controls          3 a bank      within the budget    none                          with A_ADDR
+counter A_ADDR           9 a counter   0.92 / 0.38 ns       none                          with A_DIN
+counter A_DIN            32 a counter  0.87 / 0.33 ns       none                          2,700 um2 (0.6%), all four
+A_BM                     tied          as A_DIN             no path                       none
+=======================  ============  ===================  ============================  ==========================
+
+The controls are A_MEN, A_WEN and A_REN. An engine bank's write data is loaded a cycle before its write edge and held until the next
+access, so its hold check moves one cycle earlier. The engine's constraints state the
+reason and the testbench asserts that the data holds across every write edge. The counters'
+write data can change at a write edge, so they keep the full check.
+
+In run R3 flat timing finds the only hold misses at the address pins of the stage-1 bank in
+each engine, -0.026 ns at slow and -0.006 ns at fast (A_ADDR[7]). The read enable of the
+same bank has +0.04 ns and +0.01 ns. No other SRAM pin is among the twenty worst hold
+endpoints, so every other SRAM pin group has at least +0.09 ns at slow and +0.01 ns at fast.
+The stage-1 bank's clock leads its registers by 0.120 ns at slow and 0.076 ns at fast in
+R3, not 0.3 ns, which raises its need at fast to 0.45 - 0.076 + 0.05 = 0.42 ns.
+
+The specification's limit for hold buffers is under 2% of the cell area of each level and
+of the flat block. They take 0.89% of the engine's (R1), 2.035% of the top's (9,700 um2, R3) and 1.14% of the flat
+block's (R3). Most of the top's sit on the header inputs, whose minimum input delay is 0 ns.
+
+Static IR drop
+==============
+
+The specification allows 3% static drop per rail over the whole hierarchy. The drops of the
+two levels add, so each level gets 1.5%. A partition's drop is measured from its TopMetal1
+supply pins to its cells. The top's drop is measured from the block's TopMetal2 pins to its
+own cells and to the partitions' TopMetal1 pins. Both are static, with ideal supplies at
+the pins.
+
+==========  =======  ==================  ==================  =====
+Level       Budget   VDD                 VSS                 Run
+==========  =======  ==================  ==================  =====
+pcl_engine  1.5%     0.033% (0.40 mV)    0.034% (0.41 mV)    R1
+top         1.5%     0.287% (3.44 mV)    2.268% (27.2 mV)    R3
+==========  =======  ==================  ==================  =====
+
+The top's VSS drop peaks at the spine's north-east end, where the unfinished route shorts
+supply and signal wires.
+
+Cells and area
+==============
+
+The cell counts are those that the sign-off command records for each run. Placed counts
+leave out filler cells and macros.
+
+====================================  ================================  ==================================  =======
+Item                                  Budget                            Reached                             Run
+====================================  ================================  ==================================  =======
+engine cells                          24,000, ceiling 48,000            16,641 synthesized, 22,217 placed   R1
+top cells                             27,000, ceiling 54,000            26,627 synthesized, 34,081 placed   R3
+block cells as placed                 about 123,000 and 24 SRAMs        4 x 22,217 + 34,081 = 122,949       R1, R3
+                                                                        and 24 SRAMs
+engine standard-cell area             none                              431,633 um2                         R1
+top standard-cell area                none                              484,550 um2                         R3
+partition outline                     1,404.48 x 970.20 um              1,362,626 um2                       R1
+partition utilization at the start    62%                               61.2%                               R1
+block outline                         under 7 mm2, 1.2:1                6.638 mm2, 1.21:1                   R3
+channel between partitions            at most 25 um                     24.96 um                            R3
+====================================  ================================  ==================================  =======
+
+The engine stays below its planned cells because the range comparators are held at 48 to
+keep the block under 7 mm2. Scan, the clock trees, the antenna diodes and repair take the
+block from 4 x 16,641 + 26,627 = 93,191 synthesized cells to 122,949 placed.
+
+Figures of the next run
+=======================
+
+The top's figures come from R3. Once the top is floorplanned and routed again, take the new
+figures from these targets and update the tables above.
+
+=================================================  ================================
+Figures                                            Make target
+=================================================  ================================
+crossing paths, setup and hold in every mode       ``make flat-timing``
+taps, insertion, skew and SRAM clock advance       ``make clock-report``
+hold-buffer share of each level and flat           ``make check-hold-buffers``
+top's slack, IR drop, cells and area at sign-off   ``make signoff-stewartia_pcl``
+engine's figures after its next layout             ``make signoff-pcl_engine``
+=================================================  ================================
+
+No target reports the hold-buffer area of each SRAM pin group yet, so that column gives the
+plan only.

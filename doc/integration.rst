@@ -1,0 +1,290 @@
+===============================
+STEWARTIA-PCL integration guide
+===============================
+
+STEWARTIA-PCL is delivered as one hard block, ``stewartia_pcl``, on IHP SG13G2. It
+runs on one clock of 130 MHz and one asynchronous reset, and holds four copies of the
+engine partition ``pcl_engine``, 24 SRAMs and its own clock tree. You place it as a
+macro, join its supply straps on TopMetal2, and route to its pins on the west, east and
+south edges. This guide gives what you need for that. The ports and their behaviour are
+described in the interface description, and the timing, clock and supply budgets in the
+budgets guide (STEWARTIA-PCL budgets).
+
+The figures come from the last layout of the top, run R3, and of the engine, run R1. The
+top is being floorplanned and routed again, so its pin positions and figures will change.
+Take the new ones from the make targets named with each table.
+
+Outline
+=======
+
+=========================  ======================================================
+Item                       Value
+=========================  ======================================================
+outline                    2,833.92 x 2,342.34 um, origin at the lower left corner
+area                       6.638 mm2, aspect 1.21:1
+partitions                 four of 1,404.48 x 970.20 um, two above and two below
+                           the spine
+spine                      y 970.20 to 1,372.14 um, across the whole width
+south channel              x 1,404.48 to 1,429.44 um, between the two south
+                           partitions
+=========================  ======================================================
+
+Place the block unrotated or mirrored. Its pins follow the kit's preferred directions,
+Metal3 and Metal5 across the west and east edges and Metal2 and Metal4 across the south
+edge, and a quarter turn would put them against the tracks.
+
+Pins
+====
+
+Every signal pin is a rectangle on the die edge, 0.72 um deep and 0.2 um wide (clk is
+0.2 x 1.0 um). On the west and east edges each group stands in bit order with its lowest
+bit at the south. The north edge has no pins. The positions below are the pin centres in
+run R3.
+
+=====  ==================  ===============  =====  ============================  =========
+Side   Ports               Layer            Pins   Position (um)                 Pitch (um)
+=====  ==================  ===============  =====  ============================  =========
+west   hdr_data[79:0]      Metal3           80     y 1,007.58 to 1,073.94        0.84
+west   hdr_data[159:80]    Metal5           80     y 1,007.58 to 1,073.94        0.84
+west   pt_in[263:132]      Metal5           132    y 1,075.62 to 1,185.66        0.84
+west   pt_in[131:0]        Metal3           132    y 1,156.26 to 1,266.30        0.84
+west   hdr_data[239:160]   Metal5           80     y 1,267.98 to 1,334.34        0.84
+west   hdr_data[319:240]   Metal3           80     y 1,267.98 to 1,334.34        0.84
+west   hdr_valid           Metal3           1      y 1,335.18
+west   hdr_type[1:0]       Metal3           2      y 1,336.02 to 1,336.86        0.84
+west   hdr_tag[7:0]        Metal3           8      y 1,337.70 to 1,343.58        0.84
+east   pt_out[263:132]     Metal5           132    y 1,075.62 to 1,185.66        0.84
+east   pt_out[131:0]       Metal3           132    y 1,156.26 to 1,266.30        0.84
+east   res_valid           Metal3           1      y 1,267.98
+east   res_type[1:0]       Metal3           2      y 1,268.82 to 1,269.66        0.84
+east   res_tag[7:0]        Metal3           8      y 1,270.50 to 1,276.38        0.84
+east   res_action[63:0]    Metal3           64     y 1,277.22 to 1,330.14        0.84
+south  clk                 Metal4           1      x 1,416.00
+south  rst_n               Metal2           1      x 1,423.20
+south  scan_en             Metal2           1      x 1,421.28
+south  test_mode           Metal4           1      x 1,421.28
+south  scan_in[11:0]       Metal2, Metal4   12     see Test                      0.96
+south  scan_out[11:0]      Metal2, Metal4   12     see Test                      0.96
+=====  ==================  ===============  =====  ============================  =========
+
+That is 595 pins on the west edge, 339 on the east edge and 28 on the south edge. The
+pass-through runs straight across the spine, so pt_in[n] and pt_out[n] sit at the same
+height on the same layer. The pins keep 10 um clear of the partition corners.
+
+``make check-lef-pins`` reads the abstract and fails if any pin lies off the die edge or
+differs in layer or side from the routed layout. It prints the pins by side and layer, and
+``make handoff`` runs it on the delivered abstract. ``make check-lef-pins-bad`` shows it
+failing on an abstract with a pin 5 um inside the west edge. After the next layout,
+``make views-stewartia_pcl`` writes the new abstract.
+
+Supply
+======
+
+The block has one supply, VDD and VSS at 1.2 V (1.08 V at the slow corner and 1.32 V at
+the fast). Its pins are horizontal TopMetal2 straps that run the whole width of the block.
+
+=====  =========  =======  ==========================  ==========
+Net    Layer      Straps   Centres (um)                Width (um)
+=====  =========  =======  ==========================  ==========
+VSS    TopMetal2  47       y = 10 + 50k, k = 0 to 46   4.0
+VDD    TopMetal2  47       y = 35 + 50k, k = 0 to 46   4.0
+=====  =========  =======  ==========================  ==========
+
+Join your grid to these straps. The abstract also lists the ends of the Metal1 rails that
+touch the west and east edges as VDD and VSS shapes. Do not connect to them. Inside the
+block the top's grid joins each partition's TopMetal1 supply pins, and the SRAMs' array
+supply joins VDD. The sign-off command estimates 122.4 mW in function at the typical corner
+for the bench's workload in run R3, without glitch power.
+
+The block routes signals on Metal2 to TopMetal1 and keeps TopMetal2 for the supply straps.
+Its abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the
+block leaves no layer free for your wires. Route around it.
+
+Keep-outs
+=========
+
+Keep your own cells and wires outside the outline, with the kit's spacing rules to the
+shapes that reach past it. In run R3 a TopMetal1 supply strap of the south channel, at
+x 1,417.34 um, starts 0.63 um below the south edge, and the abstract's obstruction
+reaches the same 0.63 um below the outline (``make check-lef-pins`` notes it). In the GDS
+of R3, NWell reaches 0.24 um past the west and east edges. The south pins lie at the
+mouth of the 24.96 um channel between the two south partitions, so bring their wires in
+from below.
+
+Clock
+=====
+
+clk is on Metal4 at x 1,416.00 um on the south edge. A root buffer beside the pin drives
+the block's H-tree, which reaches the four partition clk pins (the taps) and the top's
+register branch. The port budgets count from the mean clock arrival at the block's
+registers. Where your registers on the other side of a port are clocked at that arrival,
+the budgets apply as they stand, and any difference adds to or takes from them. Balance
+your tree to the figures below, or take them from the block's Liberty views, which give
+its clock tree paths at each corner.
+
+======================================  ===========  ===========  ===========
+Clock figure (run R3)                   slow         typ          fast
+======================================  ===========  ===========  ===========
+mean arrival at the registers           3.192 ns     2.003 ns     1.349 ns
+earliest sink, a clock gate             2.463 ns                  1.073 ns
+latest sink                             3.578 ns                  1.549 ns
+tap arrivals                            1.009 to                  0.443 to
+                                        1.022 ns                  0.454 ns
+======================================  ===========  ===========  ===========
+
+The mean arrival comes from the sign-off report of R3 (``make signoff-stewartia_pcl``), the
+other figures from ``make clock-report``. The clock report of the next run gives the new
+ones.
+
+Reset
+=====
+
+rst_n is asynchronous at the pin and active low, and it resets the whole block. You must
+hold it low for at least 8 cycles of clk. The block synchronizes it with two flops, enters
+reset within four rising edges after rst_n falls, and holds res_valid and pt_out at 0 until
+the reset ends. The wire from the pin to the first synchronizer flop is timed to one period,
+and its hold is not checked, so rst_n needs no timing relation to clk at the pin.
+
+Number the rising edges so that edge 0 is the first one after rst_n rises.
+
+=========================  ============================================================
+Header sampled at          Outcome
+=========================  ============================================================
+edge 7 or later            accepted
+edge 6                     accepted if the block saw the rise at edge 0, dropped if it
+                           saw it at edge 1
+edge 5 or earlier          dropped without being counted
+=========================  ============================================================
+
+A reset keeps the trie banks, rule banks and hit counters, except a word whose write the
+reset interrupts. What a reset clears is listed in the interface description (section
+Reset). In test_mode the synchronizer and the engines' reset registers are bypassed and
+rst_n acts directly.
+
+Test
+====
+
+=============  =========  =======  ================================
+Mode           test_mode  scan_en  clk
+=============  =========  =======  ================================
+func           0          0        functional clock, 7.69 ns
+scan_shift     1          1        tester clock on the same pin, 20 ns
+scan_capture   1          0        tester clock on the same pin, 20 ns
+=============  =========  =======  ================================
+
+Tie test_mode and scan_en to 0 in function. The block buffers scan_en to every scan flop
+and clock gate itself. The port budgets of the scan modes are in the budgets guide
+(section Top ports).
+
+The block has twelve mux-D scan chains, four in the top and two in each engine. Their pins
+are on the south edge at a pitch of 0.96 um (positions of run R3).
+
+======  ==========  =============================  =============================  ======
+Chain   Level       scan_in                        scan_out                       Flops
+======  ==========  =============================  =============================  ======
+0       top         Metal2, x 1,405.92             Metal4, x 1,409.76             767
+1       top         Metal2, x 1,410.72             Metal2, x 1,422.24             767
+2       top         Metal4, x 1,422.24             Metal4, x 1,427.04             767
+3       top         Metal2, x 1,428.00             Metal4, x 1,428.00             764
+4       u_engine0   Metal2, x 1,406.88             Metal2, x 1,408.80             2,151
+5       u_engine0   Metal2, x 1,407.84             Metal2, x 1,409.76             2,151
+6       u_engine1   Metal2, x 1,427.04             Metal2, x 1,425.12             2,151
+7       u_engine1   Metal2, x 1,426.08             Metal2, x 1,424.16             2,151
+8       u_engine2   Metal4, x 1,426.08             Metal4, x 1,424.16             2,151
+9       u_engine2   Metal4, x 1,425.12             Metal4, x 1,423.20             2,151
+10      u_engine3   Metal4, x 1,405.92             Metal4, x 1,407.84             2,151
+11      u_engine3   Metal4, x 1,406.88             Metal4, x 1,408.80             2,151
+======  ==========  =============================  =============================  ======
+
+The lengths come from the scan stitch logs of R3 and R1, and ``make scan-shift`` shifts
+through all twelve chains of the routed netlists. The longest chain sets a load at 2,151
+shift cycles, 43.0 us at 20 ns. The top's chains are balanced again at each stitching, so
+take their new lengths from the next ``make scan-shift``.
+
+The SRAMs are not in the chains and their BIST pins are tied inactive. Shifting can toggle
+the registers that drive the SRAM controls, so you must reload the tables after a scan test.
+
+Antenna protection
+==================
+
+The abstract carries the antenna data of every signal pin, the gate area behind it, the
+block's own metal on it and the diffusion of any diode or driver. Run your router's antenna
+check with these values, and add a diode on your side of any long wire into an input. In
+run R3, 180 of the 611 inputs have a diode inside the block, and every output presents the
+diffusion of its driver. Some inputs show large cumulative ratios in the R3 abstract, which
+come from the unfinished route inside, so read them again from the next abstract.
+
+Inside the block the top places a diode beside each partition input pin and each top-level
+gate that a partition drives (1,241 in R3).
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels from the routed layouts into
+``build/handoff/``, with ``manifest.tsv``, which names each file's view, level, corner or
+mode, source file and the make target that builds it, and ``sha256sums.txt``. It needs the
+routed layouts of both levels, so run ``make layout`` first. To use another build folder,
+give ``BUILD_DIR``, which must hold the layouts under ``pnr/``.
+
+======================================  ==============================================  ==========================
+File                                    Contents                                        Built by
+======================================  ==============================================  ==========================
+stewartia_pcl.gds                       the block, with the four partitions merged      ``layout-stewartia_pcl``
+pcl_engine.gds                          the partition alone                             ``layout-pcl_engine``
+stewartia_pcl.lef                       the block's abstract                            ``views-stewartia_pcl``
+pcl_engine.lef                          the partition's abstract                        ``views-pcl_engine``
+stewartia_pcl_CORNER.lib                the block's timing at each corner               ``views-stewartia_pcl``
+pcl_engine_CORNER.lib                   the partition's timing at each corner           ``views-pcl_engine``
+stewartia_pcl.v, pcl_engine.v           routed netlists, with the top instantiating     ``layout``
+                                        pcl_engine four times
+stewartia_pcl.spef, pcl_engine.spef     extracted wires of each level                   ``layout``
+stewartia_pcl.def, pcl_engine.def       routed layouts                                  ``layout``
+stewartia_pcl_MODE.sdc                  the block's constraints of each mode            ``handoff``
+pcl_engine_MODE.sdc                     the partition's constraints of each mode        ``handoff``
+======================================  ==============================================  ==========================
+
+CORNER is slow (1.08 V, 125 C), typ (1.20 V, 25 C) or fast (1.32 V, -40 C, with the SRAMs
+at -55 C). MODE is func, scan_shift or scan_capture.
+
+Each Liberty view is written from the extracted routed layout in a session of its own
+corner, without port drivers, so that a driver's delay does not enter every arc. The kit's
+extraction rules have one corner, so each level's SPEF is the one extraction for the slow,
+typical and fast corners. The mode constraints are written from the routed layout with the
+drivers and loads of the specification, and their port budgets are tied to a register whose
+arrival lies nearest the mean at the slow corner.
+
+Open items
+==========
+
+These items are open in the sign-off pending list and in the project's status
+(STEWARTIA-PCL, section Status). Each figure names its run, and the target gives the next
+figure.
+
+==================================  =====================================================  ==============================
+Item                                Figure                                                 Next figure from
+==================================  =====================================================  ==============================
+spine congestion                    Metal3 at 136.5% and Metal5 at 88.6% at global         ``make layout-stewartia_pcl``
+                                    route, 17.4% of the die over capacity (R3)
+detailed route                      581,824 router faults after one pass (R3)              ``make layout-stewartia_pcl``
+DRC                                 14 of 17 rules fail, 29,237 at M2.b (R3)               ``make signoff-stewartia_pcl``
+LVS                                 74 shorts (R3)                                         ``make signoff-stewartia_pcl``
+antenna                             u_issue.key_data[321], ratio 356 against 200 (R3)      ``make signoff-stewartia_pcl``
+slew and load                       up to 5.2 ns and 1,636 fF (R3)                         ``make signoff-stewartia_pcl``
+setup at sign-off                   -2.66 ns slow and -0.18 ns typical, 98 endpoints,      ``make signoff-stewartia_pcl``
+                                    TNS -62.3 ns (R3)
+flat timing                         setup -0.71 ns slow, hold -0.026 ns (R3)               ``make flat-timing``
+skew over flops and clock gates     1.12 ns slow against 0.6 ns (R3)                       ``make clock-report``
+SRAM clock advance                  13 of 24 outside 0.2 to 0.4 ns at slow, 24 at fast     ``make clock-report``
+                                    (R3)
+hold buffers of the top             2.035% of its cell area against under 2% (R3)          ``make check-hold-buffers``
+static IR drop                      VSS 2.27% (27.2 mV) against 1.5% (R3)                  ``make signoff-stewartia_pcl``
+gate-level simulation               the trie stage's schedule assertion fires from a       ``make signoff-stewartia_pcl``
+                                    random power-up state before the first reset (R3)
+shapes past the outline             abstract obstruction 0.63 um below the south edge      ``make check-lef-pins``
+                                    (R3)
+top waits for the engine            the engine's sign-off failed only on its mutant        ``make signoff-pcl_engine``
+                                    score (R1), which the testbench now meets
+==================================  =====================================================  ==============================
+
+The route, DRC, LVS, antenna, electrical, setup and IR items all follow from the spine's
+overflow. Until the top is routed clean, treat its timing views and SPEF as estimates.
