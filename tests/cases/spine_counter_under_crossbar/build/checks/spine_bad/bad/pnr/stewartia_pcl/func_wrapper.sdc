@@ -1,0 +1,1 @@
+source /work/main/constraints/stewartia_pcl/func.sdc
