@@ -57,7 +57,16 @@ export DIE_AREA = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
 export CORE_AREA = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
-export COUNTER_HALO = 15 5
+# Counters of the west half at x 92.16 to 508.80 and 945.12 to 1,361.76 um,
+# clear of the crossbar under the west key pins (738 to 937 um) and of the south
+# engine's result pins (from 521 um), mirrored east, each 5 um from the engine
+# edge that its back faces
+export COUNTER_OUTER_X = 92.16
+export COUNTER_INNER_X = 945.12
+export COUNTER_EDGE_GAP = 5
+# A counter's 25 um pin halo leaves room for the vertical tracks of its pin
+# edge, which were the worst gcells with 15 um
+export COUNTER_HALO = 25 5
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export MACRO_PLACE_HALO = 0 0
 
@@ -65,6 +74,12 @@ export MACRO_PLACE_HALO = 0 0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
+# The spine runs short of horizontal tracks, not of pin access, so the global
+# route keeps less of Metal3 in reserve than the engine's half
+export METAL3_ADJUSTMENT = 0.3
+# The H-tree's trunk and stubs run upright on TopMetal1 and its branches
+# along the spine on Metal5, the two layers of this range
+export CLOCK_ROUTING_LAYERS = Metal5-TopMetal1
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -81,9 +96,17 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.
 export PROJECT_ROOT
 
 # Placement
-# The spine's horizontal tracks bind, not its area, so cells are packed
-# closer to shorten the buses (0.60 gave the same overflow with longer wires).
-export PLACE_DENSITY = 0.85
+# The spine holds its cells at about 45% of its free area. At 0.85 the
+# crossbars packed against the inner counters and the global route overflowed
+# there; 0.70 spread them (0.60 lengthened the buses and overflowed more).
+export PLACE_DENSITY = 0.70
+# The header and pass-through input registers stand beside their pins, in eight
+# columns 20 um apart from the west edge, through global placement
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/input_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/input_registers_release.tcl
+export INPUT_REGISTER_PORTS = hdr_* pt_in*
+export INPUT_REGISTER_COLUMNS = 8
+export INPUT_REGISTER_PITCH = 20
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/partition_buffers.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 

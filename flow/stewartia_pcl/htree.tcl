@@ -31,7 +31,16 @@ proc htree_site { block width x y step } {
     }
     incr index
   }
+  # Walk rows in the given direction first, then the other way, since a
+  # memory may stand on either side of the line
+  set order {}
   for { set index $start } { $index >= 0 && $index < [llength $rows] } { incr index $step } {
+    lappend order $index
+  }
+  for { set index [expr {$start - $step}] } { $index >= 0 && $index < [llength $rows] } { incr index [expr {-$step}] } {
+    lappend order $index
+  }
+  foreach index $order {
     lassign [lindex $rows $index] row_y row
     set site [$row getSite]
     set site_width [$site getWidth]
@@ -370,9 +379,70 @@ set register_site [htree_site $block $width $x [expr {$y + $row_height}] 1]
 set memory_site [htree_site $block $width $x [expr {$y - $row_height}] -1]
 set register_net [htree_buffer $block $buffer_master clk_htree_registers $register_site $centre_net]
 set memory_net [htree_buffer $block $buffer_master clk_htree_memories $memory_site $centre_net]
+
+# Put the header and pass-through input registers on a branch of their own,
+# clocked ahead of the others, so that their hold at the pins needs no delay cells
+set input_patterns [htree_setting INPUT_REGISTER_PORTS ""]
+set input_advance [htree_setting HTREE_INPUT_ADVANCE 0.25]
+set inputs {}
+set others {}
+foreach iterm $registers {
+  set early 0
+  foreach pin [[$iterm getInst] getITerms] {
+    if { [[$pin getMTerm] getName] ne "D" || [$pin getNet] eq "NULL" } {
+      continue
+    }
+
+    # Walk back from D through the port buffers and the hold multiplexer, three cells deep
+    set nets [list [$pin getNet]]
+    set frontier $nets
+    for { set depth 0 } { $depth < 3 } { incr depth } {
+      set next {}
+      foreach net $frontier {
+        foreach driver [$net getITerms] {
+          set gate [$driver getInst]
+          if { ![$driver isOutputSignal] || [[$gate getMaster] isBlock] || [[$gate getMaster] isSequential] } {
+            continue
+          }
+          foreach input [$gate getITerms] {
+            if { [$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL" } {
+              lappend next [$input getNet]
+            }
+          }
+        }
+      }
+      lappend nets {*}$next
+      set frontier $next
+    }
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        foreach pattern $input_patterns {
+          if { [string match $pattern [$bterm getName]] } {
+            set early 1
+          }
+        }
+      }
+    }
+  }
+  if { $early } {
+    lappend inputs $iterm
+  } else {
+    lappend others $iterm
+  }
+}
+if { [llength $inputs] == 0 } {
+  utl::error FLW 929 "No register takes its data from the ports $input_patterns."
+}
+set registers $others
+set input_site [htree_site $block $width $x [expr {$y + 2 * $row_height}] 1]
+set input_net [htree_buffer $block $buffer_master clk_htree_inputs $input_site $centre_net]
+foreach iterm $inputs {
+  $iterm connect $input_net
+}
 foreach iterm $registers {
   $iterm connect $register_net
 }
+puts "Registers: [llength $inputs] input registers on the early branch, [llength $registers] on the register branch"
 
 # Drive each memory clock pin from a buffer beside it, fed by mirrored buffers at the branch ends
 set site [htree_site $block $width [lindex $branch_site 0] [expr {[lindex $branch_site 1] - $row_height}] -1]
@@ -457,9 +527,11 @@ if { [llength $gated_nets] > 0 } {
   puts "Building the trees behind [llength $gated_nets] clock gates"
   clock_tree_synthesis -clk_nets $gated_nets {*}$cts_args
 }
-set tree_nets [concat [list [$register_net getName]] $gated_nets]
+set tree_nets [concat [list [$register_net getName] [$input_net getName]] $gated_nets]
 puts "Building the register tree"
 clock_tree_synthesis -clk_nets [list [$register_net getName]] {*}$cts_args
+puts "Building the input register tree"
+clock_tree_synthesis -clk_nets [list [$input_net getName]] {*}$cts_args
 set_propagated_clock [all_clocks]
 
 # Balance the register branch to a tap plus the partition's own insertion.
@@ -483,6 +555,9 @@ puts [format "Taps arrive at %.3f ns without the partition pin load" $tap_arriva
 set register_pins [lmap iterm $registers { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
 htree_balance $block $delay_master [$block findInst clk_htree_registers_buffer] $register_pins \
   [expr {$tap_arrival + $engine_insertion}] clk_htree_registers_delay
+set input_pins [lmap iterm $inputs { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+htree_balance $block $delay_master [$block findInst clk_htree_inputs_buffer] $input_pins \
+  [expr {$tap_arrival + $engine_insertion - $input_advance}] clk_htree_inputs_delay
 
 # Advance the memory clocks ahead of the registers that their data pins reach
 set register_of [dict create]
@@ -515,6 +590,13 @@ foreach iterm $memories {
 set memory_target [expr {[tcl::mathop::+ {*}$memory_targets] / [llength $memory_targets]}]
 htree_balance $block $delay_master [$block findInst clk_htree_memories_buffer] $memory_pins $memory_target \
   clk_htree_memories_delay
+
+# Give the delay buffers' nets, which the balancing added, the H-tree's rule too
+foreach net [$block getNets] {
+  if { [string match "clk_htree_*_delay_*" [$net getName]] } {
+    assign_ndr -ndr clk_htree -net [$net getName]
+  }
+}
 
 # Keep the H-tree out of later repairs
 foreach inst [$block getInsts] {

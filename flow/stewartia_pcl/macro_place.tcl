@@ -130,26 +130,31 @@ if { [lsort [dict keys $counters]] ne {0 1 2 3} } {
   utl::error FLW 907 "Expected one counter memory for each engine, found [dict keys $counters]."
 }
 
-# Put two counters side by side on the centre line of each half of the spine.
-# Memory pins lie on the south edge in R0, so MX and R180 face them north.
+# Put the two counters of each half on either side of its crossbar, which
+# stands under the key pins of its two engines, so that no memory lies under a
+# crossbar. Memory pins lie on the south edge in R0, so MX and R180 face them north.
+# A counter whose pins face north stands at the spine's south edge and one whose
+# pins face south at its north edge, so that the free band beside each counter is
+# one band, which no route has to cross the memory to reach.
 set counter_master [[dict get $counters 0] getMaster]
 set counter_width [$counter_master getWidth]
 set counter_height [$counter_master getHeight]
-set gap [microns 10.08]
-set counter_y [expr {(($spine_bottom + $spine_top) / 2 - $counter_height / 2) / 10 * 10}]
-set west_centre [expr {$die_width / 4}]
-set west_outer [expr {($west_centre - $gap / 2 - $counter_width) / $grid * $grid}]
-set west_inner [expr {$west_outer + $counter_width + $gap}]
+lassign $::env(COUNTER_HALO) pin_halo side_halo
+set edge_gap [microns $::env(COUNTER_EDGE_GAP)]
+set north_facing_y [expr {($spine_bottom + $edge_gap + $dbu / 100) / ($dbu / 100) * ($dbu / 100)}]
+set south_facing_y [expr {($spine_top - $edge_gap - $counter_height) / ($dbu / 100) * ($dbu / 100)}]
+set west_outer [expr {[microns $::env(COUNTER_OUTER_X)] / $grid * $grid}]
+set west_inner [expr {[microns $::env(COUNTER_INNER_X)] / $grid * $grid}]
 set counter_places [dict create \
   0 [list $west_outer MX] \
   3 [list $west_inner R0] \
   2 [list [expr {$die_width - $west_inner - $counter_width}] MY] \
   1 [list [expr {$die_width - $west_outer - $counter_width}] R180]]
-lassign $::env(COUNTER_HALO) pin_halo side_halo
 set pin_halo [microns $pin_halo]
 set side_halo [microns $side_halo]
 dict for {index place} $counter_places {
   lassign $place x orient
+  set counter_y [expr {$orient in {MX R180} ? $north_facing_y : $south_facing_y}]
   set inst [dict get $counters $index]
   $inst setOrient $orient
   $inst setLocation $x $counter_y

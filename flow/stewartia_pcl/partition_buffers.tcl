@@ -7,6 +7,7 @@
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set added 0
+set hops 0
 
 foreach engine [$block getInsts] {
   if { [[$engine getMaster] getName] ne "pcl_engine" } {
@@ -18,6 +19,19 @@ foreach engine [$block getInsts] {
       continue
     }
     if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+
+    # Leave a ring hop from one partition straight to the next unbuffered,
+    # since a buffer in the spine would pull it out of the channel and back
+    set cells_loaded 0
+    foreach load [$net getITerms] {
+      if { ![[[$load getInst] getMaster] isBlock] } {
+        set cells_loaded 1
+      }
+    }
+    if { !$cells_loaded && [llength [$net getBTerms]] == 0 } {
+      incr hops
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -35,4 +49,4 @@ foreach engine [$block getInsts] {
     incr added
   }
 }
-puts "partition buffers: $added buffers at the partition outputs"
+puts "partition buffers: $added buffers at the partition outputs, $hops ring hops left unbuffered"

@@ -14,16 +14,10 @@ set channel_right [expr {$die_width - $::env(PARTITION_WIDTH)}]
 set low [expr {$spine_bottom + 10}]
 set high [expr {$spine_top - 10}]
 
-# Find the band that the counter memories leave to Metal5 alone
-set band_bottom $high
-set band_top $low
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] && [string match "RM_IHPSG13_1P_512x32*" [[$inst getMaster] getName]] } {
-    set box [$inst getBBox]
-    set band_bottom [expr {min($band_bottom, [$box yMin] / double($dbu))}]
-    set band_top [expr {max($band_top, [$box yMax] / double($dbu))}]
-  }
-}
+# Split the spine's pin span in three bands: the pass-through in the middle,
+# the header window below and above it
+set band_bottom [expr {$low + ($high - $low) / 3.0}]
+set band_top [expr {$high - ($high - $low) / 3.0}]
 
 # Return the bits of a bus from low to high, since place_pins orders a group as listed
 proc bus_bits { name low high } {
@@ -34,10 +28,9 @@ proc bus_bits { name low high } {
   return $bits
 }
 
-# Run the pass-through straight along the middle band, in the same bit order on
-# both edges, so that its 264 wires cross nothing on their way over the counters.
-# A group keeps to one layer, so each bus is split in two halves, one for Metal3
-# and one for Metal5.
+# Run the pass-through along the middle band, in the same bit order on both
+# edges. A group keeps to one layer, so each bus is split in two halves, one for
+# Metal3 and one for Metal5.
 foreach {low_bit high_bit} {0 131 132 263} {
   set_io_pin_constraint -region left:$band_bottom-$band_top \
     -pin_names [bus_bits pt_in $low_bit $high_bit] -group -order
@@ -64,6 +57,8 @@ set_io_pin_constraint -region right:[expr {$band_top + 1}]-$high \
 set middle [expr {round(($channel_left + $channel_right) / 2 / 0.48) * 0.48}]
 place_pin -pin_name clk -layer Metal4 -location [list $middle 0] -pin_size {0.2 1.0} -force_to_die_boundary
 
-# Reset and test ports beside it in the channel
-set_io_pin_constraint -region bottom:[expr {$channel_left + 1}]-[expr {$channel_right - 1}] \
+# Reset and test ports below the pass-through on the east, where the spine has
+# tracks to spare. In the south channel they ran up beside the clock trunk and
+# crossed the ring hop between the south partitions.
+set_io_pin_constraint -region right:$low-[expr {$band_bottom - 1}] \
   -pin_names [get_ports {rst_n scan_en test_mode scan_in* scan_out*}]
