@@ -33,7 +33,19 @@ set ::pin_groups_west {
 set ::pin_groups_east {
   {scan_out*}
   {key_valid key_cfg key_data*}
-  {ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
+}
+
+# Ring ports on the east edge, which faces the channel in every copy, from the
+# south corner. Each ring input bit and output bit share a height, on Metal3 and
+# Metal5, so that the hops between the north and between the south copies cross
+# the channel straight and no ring hop runs along the spine.
+set ::pin_side_edge east
+set ::pin_side_layers {Metal3 Metal5}
+set ::pin_side_pitch 1.68
+set ::pin_side_start 10.08
+set ::pin_side_pairs {
+  {ring_in_valid ring_out_valid}
+  {ring_in_data* ring_out_data*}
 }
 
 # Scan chains, stitched by location after the first global placement
