@@ -50,14 +50,15 @@
     "instance": "dut.u_engine0",
     "plusargs": [
       "+test=workload",
-      "+test=prefixes",
+      "+test=prefixes,counters",
       "+test=write_late",
       "+test=config",
-      "+test=counters",
       "+test=spacing",
-      "+test=reset_counter",
+      "+test=reset_counter,reset_short",
       "+test=reset_table",
-      "+test=reset_short",
+      "+test=isolation",
+      "+test=window_hold",
+      "+test=status_window",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -2,7 +2,7 @@
 
 package pcl_model_pkg;
 
-  localparam int LATENCY = 48;
+  localparam int LATENCY = 49;
   localparam int ENGINES = 4;
 
   // configuration address fields
@@ -510,6 +510,9 @@ package pcl_model_pkg;
     bit enable;
     bit [15:0] default_action;
 
+    // rule word that the last lookup matched, or -1
+    int matched_word;
+
     function new(int range_count);
       this.range_count = range_count;
       reset_registers();
@@ -616,6 +619,7 @@ package pcl_model_pkg;
       outcome.counter = 0;
       outcome.action = default_action;
       outcome.unknown = 0;
+      matched_word = -1;
       if (!enable)
         return outcome;
 
@@ -653,6 +657,7 @@ package pcl_model_pkg;
           outcome.hit = 1;
           outcome.counter = word[48:40];
           outcome.action = word[39:24];
+          matched_word = address;
           return outcome;
         end
       end
@@ -671,8 +676,12 @@ package pcl_model_pkg;
     pcl_outcome_t outcome[4];
     pcl_outcome_t alternative[4];
     bit has_alternative[4];
+    int delay;
+    bit delay_known;
     bit [63:0] data;
     bit data_known;
+    bit [63:0] data_alternative;
+    bit has_data_alternative;
     bit is_write;
     bit [3:0] target;
     bit [3:0] unit;
@@ -695,10 +704,27 @@ package pcl_model_pkg;
     pcl_packet queue[$];
     int last_accept;
     int optional_cycle;
+
+    // last slot of the issue rule, in two histories while a header in the free cycle may or may not have been taken
+    int last_slot;
+    int other_slot;
+
+    // packet whose returning ring message the bench corrupts, and an error that a clear in the order-free window
+    // may or may not have removed
+    bit ring_fault_pending;
+    int ring_fault_cycle;
+    bit ring_error_free;
     bit powered;
     bit pin_low;
     int reset_fall;
     int reset_rise;
+
+    // Cycles from the pin to the top's and the engines' reset. In test mode the pin acts at once, in the cycle
+    // that drives it, and the bench sees the top's outputs change from the next check on.
+    int top_assert_delay;
+    int top_release_delay;
+    int engine_assert_delay;
+    int accept_from;
     int check_from;
 
     // last table write, for the order-free window
@@ -716,6 +742,8 @@ package pcl_model_pkg;
     int dropped_silent;
     int either_taken_new;
     int either_taken_old;
+    int status_free_reads;
+    int status_exact_errors;
     int lookups_checked;
     int hits_seen;
 
@@ -724,10 +752,16 @@ package pcl_model_pkg;
       for (int k = 0; k < 4; k++)
         engine[k] = new(range_count);
       reset_registers();
+      status_free_reads = 0;
+      status_exact_errors = 0;
       powered = 0;
       pin_low = 0;
       reset_fall = -1000;
       reset_rise = -1000;
+      top_assert_delay = 2;
+      top_release_delay = 2;
+      engine_assert_delay = 3;
+      accept_from = -1000;
       check_from = 1 << 30;
       last_accept = -1000;
       optional_cycle = -1000;
@@ -754,8 +788,36 @@ package pcl_model_pkg;
       end
       drop_count = 0;
       ring_error = 0;
+      ring_error_free = 0;
+      ring_fault_pending = 0;
       table_write_valid = 0;
       last_accept = -1000;
+      last_slot = -1000;
+      other_slot = -1000;
+    endfunction
+
+    // the bench corrupts the returning message of the packet on the port in this cycle
+    function void ring_fault(int cycle);
+      ring_fault_pending = 1;
+      ring_fault_cycle = cycle;
+    endfunction
+
+    // issue delay of a slot after the last one
+    function int slot_delay(int cycle, int previous);
+      int gap;
+      gap = cycle + 3 - previous;
+      return (gap % 2 == 0 && gap < 8) ? 1 : 0;
+    endfunction
+
+    // cycle in which a table write executes, with E = P+4+d, or -1 for a register, which a reset clears anyway
+    function int write_cycle(pcl_packet packet, int delay);
+      int start;
+      start = packet.cycle + 4 + delay;
+      if (packet.unit < 4)
+        return start + 8*packet.unit + 6;
+      if (packet.unit == UNIT_RULE)
+        return start + 38;
+      return -1;
     endfunction
 
     function bit [103:0] compose_key(int database, bit [319:0] window);
@@ -772,11 +834,13 @@ package pcl_model_pkg;
       return key;
     endfunction
 
-    // mark what an unfinished packet may have left half done; tables are written by 40 cycles after the header
-    // and counters by 48
+    // Mark what an unfinished packet may have left half done. The engines take the reset from the pin in cycle
+    // R at R+3 (R in test mode), so a table write executed in that cycle or earlier is complete. Counters are
+    // written by LATENCY-1 cycles after the header.
     function void lose_effects(pcl_packet packet, int reset_cycle);
       packet.effects_lost = 1;
-      if (packet.is_write && packet.target < 4 && reset_cycle - packet.cycle > 40)
+      if (packet.is_write && packet.target < 4 && packet.unit <= UNIT_RULE &&
+          reset_cycle + engine_assert_delay >= write_cycle(packet, packet.delay_known ? packet.delay : 1))
         return;
       if (reset_cycle - packet.cycle >= LATENCY - 1) begin
         packet.effects_lost = 0;
@@ -800,10 +864,12 @@ package pcl_model_pkg;
     endfunction
 
     // reset pin as driven during this cycle
-    function void clock(int cycle, bit rst_n);
+    function void clock(int cycle, bit rst_n, bit test_mode = 0);
       if (!rst_n && !pin_low) begin
         pin_low = 1;
         reset_fall = cycle;
+        top_assert_delay = test_mode ? 1 : 2;
+        engine_assert_delay = test_mode ? 0 : 3;
         if (!powered)
           check_from = cycle + 3;
         powered = 1;
@@ -811,9 +877,9 @@ package pcl_model_pkg;
           int due;
           due = queue[i].cycle + LATENCY;
           lose_effects(queue[i], cycle);
-          if (due >= cycle + 3)
+          if (due > cycle + top_assert_delay)
             queue.delete(i);
-          else if (due == cycle + 2)
+          else if (due == cycle + top_assert_delay)
             queue[i].maybe_zero = 1;
         end
         reset_registers();
@@ -821,6 +887,8 @@ package pcl_model_pkg;
       if (rst_n && pin_low) begin
         pin_low = 0;
         reset_rise = cycle;
+        top_release_delay = test_mode ? 0 : 2;
+        accept_from = cycle + top_release_delay + 4;
       end
     endfunction
 
@@ -828,7 +896,7 @@ package pcl_model_pkg;
     function int pass_through_state(int cycle);
       if (cycle < check_from)
         return -1;
-      if (cycle >= reset_fall + 2 && (pin_low || cycle <= reset_rise + 3))
+      if (cycle >= reset_fall + top_assert_delay && (pin_low || cycle <= reset_rise + top_release_delay + 1))
         return 0;
       return 1;
     endfunction
@@ -881,6 +949,33 @@ package pcl_model_pkg;
       return outcome;
     endfunction
 
+    // A status access meets the ring check of a packet 4 to 7 cycles before it in either order, and sees its
+    // error from 8 cycles on.
+    function void status_access(pcl_packet packet);
+      int distance;
+      bit free;
+      distance = packet.cycle - ring_fault_cycle;
+      free = ring_fault_pending && distance >= 4 && distance <= 7;
+      if (ring_fault_pending && distance >= 8) begin
+        ring_error = 1;
+        ring_error_free = 0;
+        ring_fault_pending = 0;
+      end
+      if (packet.is_write) begin
+        drop_count = 0;
+        ring_error = 0;
+        ring_error_free = free;
+        if (free)
+          ring_fault_pending = 0;
+        return;
+      end
+      packet.data = {47'h0, ring_error, drop_count};
+      if (free || ring_error_free) begin
+        packet.data_alternative = packet.data ^ 64'h1_0000;
+        packet.has_data_alternative = 1;
+      end
+    endfunction
+
     // decode and apply one configuration packet at its header
     function void configure(pcl_packet packet, bit [319:0] window);
       bit [31:0] address;
@@ -924,23 +1019,26 @@ package pcl_model_pkg;
           packet.counter_access = 1;
           packet.counter_db = index[10:9];
           packet.counter_index = index[8:0];
-        end else if (packet.unit == UNIT_STATUS) begin
-          if (packet.is_write) begin
-            drop_count = 0;
-            ring_error = 0;
-          end else begin
-            packet.data = {47'h0, ring_error, drop_count};
-          end
+        end else if (packet.unit == UNIT_STATUS && index == 0) begin
+          status_access(packet);
         end
       end
+    endfunction
+
+    // The synchronizer can take the release one edge late, so the first cycle after the hold-off is free. In
+    // test mode the pin acts directly.
+    function bit free_cycle(int cycle);
+      return cycle == accept_from && top_release_delay != 0;
     endfunction
 
     // header on the port during this cycle; returns 1 when it is accepted
     function bit header(int cycle, bit [1:0] kind, bit [7:0] tag, bit [319:0] window);
       pcl_packet packet;
       bit [103:0] key;
+      int delay;
+      int other_delay;
 
-      if (!powered || pin_low || cycle <= reset_rise + 5) begin
+      if (!powered || pin_low || cycle < accept_from) begin
         dropped_silent++;
         return 0;
       end
@@ -957,7 +1055,17 @@ package pcl_model_pkg;
       packet.cycle = cycle;
       packet.kind = kind;
       packet.tag = tag;
-      if (cycle == reset_rise + 6) begin
+
+      // issue delay in both histories; a header in the free cycle takes a slot only in the first
+      delay = slot_delay(cycle, last_slot);
+      other_delay = slot_delay(cycle, other_slot);
+      packet.delay = delay;
+      packet.delay_known = delay == other_delay;
+      if (!free_cycle(cycle))
+        other_slot = cycle + 3 + other_delay;
+      last_slot = cycle + 3 + delay;
+
+      if (free_cycle(cycle)) begin
         packet.optional = 1;
         optional_cycle = cycle;
         if (kind == 1)
@@ -1067,9 +1175,16 @@ package pcl_model_pkg;
           counter_known[packet.counter_db][packet.counter_index] = !packet.effects_lost;
         end
       end
+      if (packet.has_data_alternative && res_action == packet.data_alternative) begin
+        status_free_reads++;
+        return "";
+      end
       if (packet.data_known && res_action != expected)
-        return $sformatf("configuration %0d type %0d address %h_%h_%h: data %h expected %h", packet.cycle,
-                         packet.kind, packet.target, packet.unit, 11'(packet.index), res_action, expected);
+        return $sformatf("configuration %0d type %0d address %h_%h_%h: data %h expected %h%s", packet.cycle,
+                         packet.kind, packet.target, packet.unit, 11'(packet.index), res_action, expected,
+                         packet.has_data_alternative ? $sformatf(" or %h", packet.data_alternative) : "");
+      if (packet.unit == UNIT_STATUS && packet.target == TARGET_TOP && !packet.is_write && res_action[16])
+        status_exact_errors++;
       return "";
     endfunction
 

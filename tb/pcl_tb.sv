@@ -61,6 +61,15 @@ module pcl_tb;
   bit [7:0] next_tag;
   bit [263:0] pt_history[4];
 
+  // Checks bound to the RTL stay off until the power-up reset has reached the engines, so that a run from
+  // random or all-ones states does not trip them before the reset acts.
+  logic checks_enabled;
+
+  // a returning ring message for the bound fault injector to corrupt, by its upper 16 bits
+  logic ring_fault_armed;
+  logic [15:0] ring_fault_header;
+  bit ring_faults;
+
   // workload figures
   bit measuring;
   int measured_results;
@@ -76,6 +85,9 @@ module pcl_tb;
     rst_n = 0;
     scan_en = 0;
     test_mode = 0;
+    checks_enabled = 0;
+    ring_fault_armed = 0;
+    ring_fault_header = 0;
     scan_in = 0;
     hdr_valid = 0;
     hdr_type = 0;
@@ -165,7 +177,7 @@ module pcl_tb;
     hdr_tag = tag;
     hdr_data = window;
 
-    model.clock(cycle, reset_pin);
+    model.clock(cycle, reset_pin, test_mode);
     if (valid) begin
       accepted = model.header(cycle, kind, tag, window);
       if (accepted && measuring)
@@ -339,28 +351,10 @@ module pcl_tb;
   `include "pcl_tb_databases.svh"
   `include "pcl_tb_tests.svh"
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "prefixes";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    random = new(seed);
-    verbose = $test$plusargs("verbose");
-    quiet = $test$plusargs("quiet");
-    model = new(RANGE_COUNT);
-    next_tag = 8'(seed * 37);
-    errors = 0;
-    measuring = 0;
-    measured_results = 0;
-
-    // power-up reset
-    reset_pin = 0;
-    idle(10);
-    reset_pin = 1;
-    idle(7);
-    $display("%s: out of reset at cycle %0d", test_name, cycle);
-
-    case (test_name)
+  // one test of the run's list
+  task automatic run_test(string name);
+    $display("%s: test %s from cycle %0d", test_name, name, cycle);
+    case (name)
       "workload": test_workload();
       "prefixes": test_prefixes();
       "write_late": test_write_late();
@@ -371,9 +365,53 @@ module pcl_tb;
       "reset_table": test_reset_table();
       "reset_short": test_reset_short();
       "isolation": test_isolation();
+      "window_hold": test_window_hold();
+      "status_window": test_status_window();
       "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    bit first;
+    int start;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "prefixes";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random = new(seed);
+    verbose = $test$plusargs("verbose");
+    quiet = $test$plusargs("quiet");
+    ring_faults = $test$plusargs("ring_faults");
+    model = new(RANGE_COUNT);
+    next_tag = 8'(seed * 37);
+    errors = 0;
+    measuring = 0;
+    measured_results = 0;
+
+    // power-up reset
+    reset_pin = 0;
+    idle(10);
+    checks_enabled = 1;
+    reset_pin = 1;
+    idle(7);
+    $display("%s: out of reset at cycle %0d", test_name, cycle);
+
+    // Run the tests of a comma-separated list, with the results drained and a reset between two.
+    first = 1;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (!first) begin
+          drain();
+          reset_pulse(8);
+          idle(7);
+        end
+        run_test(test_name.substr(start, i - 1));
+        first = 0;
+        start = i + 1;
+      end
     finish_run();
   end
 

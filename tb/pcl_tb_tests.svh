@@ -116,7 +116,7 @@ task automatic test_prefixes();
   sweep_all();
 endtask
 
-// a table write seen by lookups 4 to 8 cycles after it, after either issue delay
+// a table write seen by lookups 4 to 8 cycles after it, after either issue delay, and by lookups before it
 task automatic test_write_late();
   int path[16];
   bit [31:0] src;
@@ -168,9 +168,11 @@ task automatic test_write_late();
       end
     endcase
     $display("write_late: write kind %0d at %h", kind, address);
-    for (int history = 0; history < 2; history++)
+
+    // Lookups 4 and 8 cycles before the write give it a slot 5 or 3 cycles after the last lookup's.
+    for (int history = 0; history < 3; history++)
       for (int after = 4; after <= 8; after++) begin
-        if (history == 1)
+        for (int n = 0; n < history; n++)
           lookup(src, dst);
         write(address, new_word, after);
         lookup(src, dst);
@@ -179,7 +181,71 @@ task automatic test_write_late();
         write(address, old_word, 12);
       end
   end
+
+  // The last rule of a group is read after the first rule cycles of a bubble whose slot comes 3 cycles
+  // later, so the write must wait for the bubble's last rule cycle.
+  $display("write_late: last rule of a group, after lookups");
+  rule_index = -1;
+  for (int k = 0; k < 4; k++) begin
+    bit [319:0] window;
+    bit found;
+    found = 0;
+    foreach (database[k][i])
+      if (!found) begin
+        window = rule_window(database[k][i]);
+        void'(model.engine[k].lookup(model.compose_key(k, window)));
+        found = model.engine[k].matched_word % 4 == 3;
+      end
+    if (found) begin
+      rule_index = model.engine[k].matched_word;
+      old_word = model.engine[k].rule[rule_index];
+      new_word = old_word;
+      new_word[39:24] = 16'h7E58;
+      write_after_lookups(config_address(k, UNIT_RULE, rule_index), old_word, new_word, window);
+    end
+  end
+  if (rule_index < 0)
+    fail("write_late: no lookup matches the last rule of its group");
+
+  // Likewise the last level of each trie bank, in every engine. Only a host destination walks down to
+  // level 7, so each engine takes the database of host and short prefixes.
+  $display("write_late: last level of each trie bank, after lookups");
+  for (int k = 0; k < 4; k++) begin
+    pcl_rule rules[$];
+    int host_path[16];
+    prefix_rules(rules);
+    database[k] = rules;
+    images[k] = build(rules, 16'hD000 + 16'(k) * 16'h0101);
+    load(k, images[k]);
+    idle(8);
+    trie_path(images[k], dst, src, path);
+    trie_path(images[k], 32'h0A01_0203, src, host_path);
+    for (int bank = 0; bank < 4; bank++) begin
+      int word;
+      word = bank == 1 ? host_path[4*bank + 3] : path[4*bank + 3];
+      old_word = images[k].node[bank][word];
+      new_word = old_word;
+      new_word[44] = 0;
+      new_word[43:28] = 0;
+      write_after_lookups(config_address(k, bank, word), old_word, new_word,
+                          ipv4_window(src, bank == 1 ? 32'h0A01_0203 : dst, 0, 0, 6));
+    end
+  end
   sweep_all();
+endtask
+
+// a table write between lookups of one key, with the last lookup before it 4 and then 8 cycles earlier
+task automatic write_after_lookups(bit [31:0] address, bit [63:0] old_word, bit [63:0] new_word,
+                                   bit [319:0] window);
+  for (int history = 1; history < 3; history++) begin
+    idle(8);
+    for (int n = 0; n < history; n++)
+      send(2'd0, window);
+    write(address, new_word);
+    send(2'd0, window);
+    idle(4);
+    write(address, old_word, 12);
+  end
 endtask
 
 task automatic test_config();
@@ -519,7 +585,7 @@ endtask
 // reset at each phase of a counter update, then the other counters read back
 task automatic test_reset_counter();
   load_directed();
-  for (int phase = 36; phase <= 52; phase++) begin
+  for (int phase = 37; phase <= 53; phase++) begin
     // give counters 10 and 12 known counts
     lookup(32'h0909_0909, 32'hC0A8_0201);
     lookup(32'h0909_0909, 32'hCB00_7181);
@@ -579,7 +645,36 @@ task automatic test_reset_table();
     write(config_address(1, UNIT_CONTROL, 0), {47'h0, 1'b1, images[1].default_action});
     lookup(32'h0506_0708, 32'h0A14_1E28);
   end
+
+  // every kind of table write with the reset at its edge, after both issue delays
+  $display("reset_table: resets at the cycle in which each table write executes");
+  for (int unit = 0; unit < 5; unit++)
+    for (int delay = 0; delay < 2; delay++)
+      for (int early = 0; early < 2; early++)
+        reset_at_write(config_address(2, unit, (unit < 4 ? 120 : 320) + 2*delay + early),
+                       64'h4444_0000_0000_0000 | 64'(16*unit + 4*delay + early), delay, early);
   sweep_all();
+endtask
+
+// Write one table word, then reset so that the engines see the reset in the cycle in which the write executes
+// (early 0) or one cycle before (early 1). Only the first write is complete. In test mode the engines see
+// the pin in the cycle that drives it, otherwise 3 cycles later.
+task automatic reset_at_write(bit [31:0] address, bit [63:0] data, int delay, int early);
+  int offset;
+  int phase;
+  offset = address[27:24] < 4 ? 8*address[27:24] + 6 : 38;
+  phase = offset + delay + (test_mode ? 3 : 0) - early;
+  idle(8);
+  if (delay == 1)
+    lookup(32'h0506_0708, 32'h0A14_1E28);
+  step_window = config_window(address, data);
+  step(1, 2'd1, new_tag());
+  if (last_delay() != delay)
+    fail($sformatf("write to %h took issue delay %0d, not %0d", address, last_delay(), delay));
+  idle(phase);
+  reset_pulse(8);
+  idle(7);
+  read(address, LATENCY);
 endtask
 
 // minimum resets, alone and in traffic, with a header in the first accepted cycle
@@ -906,6 +1001,14 @@ task automatic test_isolation();
     read(config_address(k, UNIT_RANGE, RANGE_COUNT - 1));
   end
   read(config_address(TARGET_TOP, UNIT_STATUS, 0));
+
+  // resets in test mode, which reach the top and the engines at once
+  $display("isolation: resets in test mode at the edge of a rule write");
+  for (int early = 0; early < 2; early++)
+    reset_at_write(config_address(1, UNIT_RULE, 450 + early), 64'h5555_0000_0000_0000 | 64'(early), 1, early);
+  write(config_address(0, UNIT_CONTROL, 0), {47'h0, 1'b1, 16'hA500});
+  idle(8);
+  lookup_rules(1);
   drain();
   test_mode = 0;
   idle(4);
@@ -921,4 +1024,169 @@ task automatic test_isolation();
     idle(7);
     lookup(32'h0102_0304, 32'h0506_0708);
   end
+endtask
+
+// Send one header, then fill its gap with idle-bus noise and, where the mask has a bit, a header that the
+// spacing check drops. Bit i of the mask stands for the cycle i+1 after the header.
+task automatic send_between(bit [1:0] kind, bit [319:0] window, int gap, bit [2:0] drops, bit [1:0] drop_kind,
+                            bit [319:0] drop_window);
+  step_window = window;
+  step(1, kind, new_tag());
+  for (int i = 1; i < gap; i++) begin
+    if (i <= 3 && drops[i - 1]) begin
+      step_window = drop_window;
+      step(1, drop_kind, new_tag());
+    end else begin
+      step();
+    end
+  end
+endtask
+
+// a window that changes the keys or the tables if a dropped header were taken
+function automatic bit [319:0] drop_window(int n, bit [1:0] kind);
+  int k;
+  k = (n + 1) % 4;
+  case (kind)
+    2'd0: return rule_window(database[k][(n / 4) % database[k].size()], n % 2 == 1);
+    2'd1: return config_window(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16*k + n % 13), 64'(40 + n % 24));
+    default: return config_window(config_address(k, UNIT_CONTROL, 0), random.next());
+  endcase
+endfunction
+
+// the issue delay of the last accepted header
+function automatic int last_delay();
+  return model.queue[model.queue.size() - 1].delay;
+endfunction
+
+// header windows held from one accepted header to the next
+task automatic test_window_hold();
+  int delays[2];
+
+  load_directed();
+  delays = '{0, 0};
+
+  // Lookups at gaps of 4 to 7 give both issue delays. Every gap carries idle-bus noise, and up to three
+  // headers that are dropped for spacing, with windows of other rules or of configuration packets.
+  $display("window_hold: lookups between noise and dropped headers");
+  for (int n = 0; n < 96; n++) begin
+    int k;
+    bit [1:0] drop_kind;
+    k = n % 4;
+    drop_kind = 2'((n / 8) % 3);
+    send_between(2'd0, rule_window(database[k][(n / 4) % database[k].size()], n % 5 == 4), 4 + n % 4, 3'(n % 8),
+                 drop_kind, drop_window(n, drop_kind));
+    delays[last_delay()]++;
+  end
+  $display("window_hold: %0d lookups with issue delay 0 and %0d with delay 1", delays[0], delays[1]);
+  if (delays[0] == 0 || delays[1] == 0)
+    fail("window_hold: the lookups did not take both issue delays");
+
+  // A configuration write, then a lookup that depends on it, with dropped headers between them. Default
+  // actions and byte selects are exactly ordered from 4 cycles on, table words from 8.
+  $display("window_hold: configuration writes followed by lookups");
+  for (int n = 0; n < 16; n++) begin
+    int k;
+    int gap;
+    bit [2:0] drops;
+    bit [31:0] address;
+    bit [63:0] data;
+    pcl_rule rule;
+    k = n % 4;
+    gap = 4 + (n / 4) % 2;
+    drops = 3'(7 - n % 4);
+    rule = database[k][n % database[k].size()];
+    idle(n % 3 == 0 ? 8 : 1);
+    case (n / 4)
+      0: begin
+        address = config_address(k, UNIT_CONTROL, 0);
+        data = {47'h0, 1'b1, 16'hA000 + 16'(n)};
+      end
+      1: begin
+        address = config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16*k + 4);
+        data = 64'd16 + 64'(n % 2);
+      end
+      2: begin
+        int group;
+        group = images[k].node[2][images[k].node[0][0][52:45]][52:45];
+        address = config_address(k, UNIT_RULE, 4*group);
+        data = images[k].rule_word[4*group];
+        data[39:24] = 16'hB000 + 16'(n);
+        gap = 8;
+      end
+      default: begin
+        address = config_address(k, UNIT_RANGE, RANGE_COUNT - 1);
+        data = random.next();
+      end
+    endcase
+    send_between(2'd1, config_window(address, data), gap, drops, 2'((n + 1) % 3), drop_window(n, 2'((n + 1) % 3)));
+    send_between(2'd0, rule_window(rule, n % 2 == 1), 4, drops, 2'(n % 3), drop_window(n + 5, 2'(n % 3)));
+    send_between(2'd0, ipv4_window(random.word(), random.word(), 16'(n), 16'(n), 6), 5, 3'b111, 2'd1,
+                 drop_window(n, 2'd1));
+    send_between(2'd2, config_window(address, random.next()), 4, drops, 2'd0, drop_window(n + 2, 2'd0));
+  end
+
+  // put the databases back and check the drop count
+  for (int k = 0; k < 4; k++) begin
+    write(config_address(k, UNIT_CONTROL, 0), {47'h0, 1'b1, images[k].default_action});
+    write(config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16*k + 4), 64'd16);
+  end
+  idle(8);
+  lookup_rules(1);
+  read(config_address(TARGET_TOP, UNIT_STATUS, 0));
+  sweep_all();
+endtask
+
+// Arm the bound fault injector for the next header, a configuration packet of this kind to address, and
+// tell the model. The injector flips a bit of the message as it leaves the last engine.
+function automatic void arm_ring_fault(bit [1:0] kind, bit [31:0] address);
+  bit [1:0] opcode;
+  if (!ring_faults)
+    return;
+  opcode = address[31:28] < 4 && address[27:24] <= UNIT_CONTROL ? kind : 2'd0;
+  ring_fault_header = {opcode, address[29:28], address[26:24], address[8:0]};
+  ring_fault_armed = 1;
+  model.ring_fault(cycle + 1);
+endfunction
+
+// a ring check error against status reads and writes 4, 7 and 8 cycles after its packet
+task automatic test_status_window();
+  int distances[3] = '{4, 7, 8};
+  bit [31:0] status;
+  bit [31:0] targets[3];
+
+  status = config_address(TARGET_TOP, UNIT_STATUS, 0);
+  targets = '{config_address(2, UNIT_RANGE, 7), config_address(TARGET_TOP, UNIT_BYTE_SELECT, 16 + 3),
+              config_address(1, UNIT_CONTROL, 0)};
+  if (ring_faults)
+    $display("status_window: returning ring messages corrupted by the bound injector");
+  else
+    $display("status_window: no fault injector, so every status access must see no ring error");
+  write(status, 0, 12);
+
+  for (int access = 0; access < 2; access++)
+    foreach (distances[i])
+      for (int t = 0; t < 3; t++) begin
+        bit [1:0] kind;
+        kind = t == 2 ? 2'd2 : 2'd1;
+        $display("status_window: status %s %0d cycles after a %s of %h", access == 0 ? "read" : "write",
+                 distances[i], kind == 1 ? "write" : "read", targets[t]);
+        arm_ring_fault(kind, targets[t]);
+        send(kind, config_window(targets[t], 64'(t + 17)), distances[i]);
+        if (access == 0)
+          read(status, 8);
+        else
+          write(status, 0, 8);
+        ring_fault_armed = 0;
+
+        // later accesses see the error, or its clear, in header order
+        read(status, 8);
+        write(status, 0, 8);
+        read(status, 12);
+      end
+
+  if (ring_faults && model.status_exact_errors == 0)
+    fail("status_window: no status read returned the ring error");
+  $display("status_window: %0d reads returned the error in header order, %0d took the free order",
+           model.status_exact_errors, model.status_free_reads);
+  read(status);
 endtask

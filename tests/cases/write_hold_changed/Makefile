@@ -13,7 +13,7 @@ check:
 	@$(call bench_sim_files,$(CASE_WORK_DIR)/rtl,$(CASE_WORK_DIR)/files.f)
 	@echo "write hold: bench run test=config on write data that loads at every edge"
 	@cd $(CASE_WORK_DIR) && { $(SIM_CMD) -f files.f --top pcl_tb --seed 1 +test=config > sim.log 2>&1; true; }
-	@if grep -q "pcl_trie_stage.sv.*$(SIM_ASSERT_FAILED)" $(CASE_WORK_DIR)/sim.log; then \
+	@if grep -q "pcl_trie_stage_checker.sv.*$(SIM_ASSERT_FAILED)" $(CASE_WORK_DIR)/sim.log; then \
 	  grep -m 2 "$(SIM_ASSERT_FAILED)" $(CASE_WORK_DIR)/sim.log; \
 	  echo "write hold: the assertion failed on the bad RTL, as it should"; \
 	else \
