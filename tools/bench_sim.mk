@@ -1,8 +1,10 @@
-# Bench runs in the simulator, which also evaluates the RTL's assertions
+# Bench runs in the simulator, which also evaluates the checkers that the bench binds to the RTL. The
+# sign-off bench cannot take the binds, so only these runs inject ring faults.
 
 SIM_ASSERT_FAILED ?= concurrent assertion failed
 BENCH_SIM_DIR ?= $(BUILD_DIR)/bench_sim
 BENCH_SIM_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_SIM_PLUSARGS ?= +ring_faults
 
 # Write a file list of the bench on the RTL in a folder
 # $(call bench_sim_files,RTL_DIR,FILE_LIST)
@@ -17,6 +19,9 @@ define bench_sim_files
 	  echo "$(1)/pcl_pkg.sv"; \
 	  ls $(1)/*.sv | grep -v pcl_pkg.sv; \
 	  echo "$(PROJECT_DIR)/model/pcl_model_pkg.sv"; \
+	  ls $(PROJECT_DIR)/tb/checkers/*.sv; \
+	  echo "$(PROJECT_DIR)/tb/pcl_engine_monitor.sv"; \
+	  echo "$(PROJECT_DIR)/tb/pcl_tb_bind.sv"; \
 	  echo "$(PROJECT_DIR)/tb/pcl_tb.sv"; } > $(2)
 endef
 
@@ -30,7 +35,7 @@ bench-sim:
 	while read -r plusargs; do \
 	  run=$$((run + 1)); \
 	  log=$(BENCH_SIM_DIR)/run$$run.log; \
-	  (cd $(BENCH_SIM_DIR) && $(SIM_CMD) -f files.f --top pcl_tb --seed 1 $$plusargs) > $$log 2>&1; \
+	  (cd $(BENCH_SIM_DIR) && $(SIM_CMD) -f files.f --top pcl_tb --seed 1 $$plusargs $(BENCH_SIM_PLUSARGS)) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "BENCH PASS" $$log && ! grep -q "$(SIM_ASSERT_FAILED)" $$log; then \
 	    echo "bench-sim: $$plusargs PASS"; \
