@@ -239,8 +239,9 @@ the design, which the later changes to the architecture still need.
      - The bubble's rule-bank access takes the last of its four rule cycles
        (E+38), as the trie banks do. Its read data still reaches the result
        at E+40.
-     - Not yet a directed bench case with a lookup 3 slots before a rule-bank
-       write. The random runs check the ordering rule on every lookup.
+     - Bench run ``+test=write_late``: the last rule of a group is written
+       after a lookup of the same rule whose slot is 3 cycles earlier, and
+       the lookup must return the old action.
    * - 20
      - At 64 range comparators the engine has 21,261 cells and its partition
        grows to about 1,513 x 970 um at 62% utilization, so the block becomes
@@ -309,11 +310,15 @@ the design, which the later changes to the architecture still need.
        synchronized reset reaches it, and the collision check fires on state
        that no reset has set.
      - low
-     - Open. The checks need a qualifier that starts them at the first
-       reset; a simulation-only register behind a synthesis switch is
-       refused by the design check, and a real register would change the
-       frozen netlist.
-     - Gate-level simulation of the top's sign-off run (run R3).
+     - The assertions move into checker modules that the testbench binds to
+       the trie and rule stages. The bench enables them once its power-up
+       reset has been low for 10 cycles, by which time it has reached the
+       engines. The sign-off's design check refuses any bind in the bench,
+       so the checkers run only in the simulator's bench runs, and the
+       sign-off's gate-level runs carry no assertion.
+     - The simulator's bench runs (``make bench-sim``), and the write-data
+       check shown failing on RTL that loads its data at every edge
+       (``make write-hold-bad``).
 
 Review of the revision after the first full pass
 ================================================
@@ -363,8 +368,8 @@ fixes below.
        from their setup slack of about 4 ns (header) and 2.9 ns
        (pass-through). Delay cells fix what remains, and the group counts in
        the flat skew.
-     - The hold-buffer check at each level and flat, and the flat clock
-       report with the early group in it.
+     - ``make check-hold-buffers`` at each level and flat, and
+       ``make clock-report``, whose skew set holds the early input group.
    * - 29
      - The west engines' result pins lie at x 522 to 664 um and their key
        pins at 735 to 936 um, the north and south groups at the same x. Two
@@ -378,8 +383,9 @@ fixes below.
        in the west half, mirrored in the east), and the spine track check
        fails if a macro stands under a crossbar. The crossbar's cut then
        plans about 64% of its tracks.
-     - The spine track check before placement, and a global route without
-       overflow.
+     - ``make check-spine-tracks`` before placement, shown failing on a
+       counter moved under the west crossbar (``make check-spine-tracks-bad``),
+       and a global route without overflow.
    * - 30
      - The ring output register moves to P+2 and the status access stays at
        P+1. A configuration packet in cycle 0 whose message returns corrupted
@@ -403,5 +409,5 @@ fixes below.
      - SRAM input hold is budgeted at the fast corner, by a minimum clock
        advance there or by delay cells at the SRAM input pins. The engine may
        be laid out and signed off again for it with its RTL unchanged.
-     - Flat timing at the fast corner in every mode, and the engine's
-       sign-off run.
+     - ``make flat-timing`` at the fast corner in every mode, and the
+       engine's sign-off run (``make signoff-pcl_engine``).

@@ -11,8 +11,9 @@ described in the interface description, and the timing, clock and supply budgets
 budgets guide (STEWARTIA-PCL budgets).
 
 The figures come from the last layout of the top, run R3, and of the engine, run R1. The
-top is being floorplanned and routed again, so its pin positions and figures will change.
-Take the new ones from the make targets named with each table.
+top has been floorplanned again since R3, with new pin bands, so its pin positions and
+figures will change with its next layout. Take the new ones from the make targets named
+with each table.
 
 Outline
 =======
@@ -30,52 +31,58 @@ south channel              x 1,404.48 to 1,429.44 um, between the two south
 =========================  ======================================================
 
 Place the block unrotated or mirrored. Its pins follow the kit's preferred directions,
-Metal3 and Metal5 across the west and east edges and Metal2 and Metal4 across the south
-edge, and a quarter turn would put them against the tracks.
+Metal3 and Metal5 across the west and east edges and Metal4 for clk across the south edge,
+and a quarter turn would put them against the tracks.
 
 Pins
 ====
 
 Every signal pin is a rectangle on the die edge, 0.72 um deep and 0.2 um wide (clk is
-0.2 x 1.0 um). On the west and east edges each group stands in bit order with its lowest
-bit at the south. The north edge has no pins. The positions below are the pin centres in
-run R3.
+0.2 x 1.0 um). The west and east pins lie within the spine, 10 um clear of the partition
+corners, and the span from y 980.20 to 1,362.14 um is split into three bands of equal
+height. Each group stands in bit order with its lowest bit at the south. The north edge has
+no pins.
 
-=====  ==================  ===============  =====  ============================  =========
-Side   Ports               Layer            Pins   Position (um)                 Pitch (um)
-=====  ==================  ===============  =====  ============================  =========
-west   hdr_data[79:0]      Metal3           80     y 1,007.58 to 1,073.94        0.84
-west   hdr_data[159:80]    Metal5           80     y 1,007.58 to 1,073.94        0.84
-west   pt_in[263:132]      Metal5           132    y 1,075.62 to 1,185.66        0.84
-west   pt_in[131:0]        Metal3           132    y 1,156.26 to 1,266.30        0.84
-west   hdr_data[239:160]   Metal5           80     y 1,267.98 to 1,334.34        0.84
-west   hdr_data[319:240]   Metal3           80     y 1,267.98 to 1,334.34        0.84
-west   hdr_valid           Metal3           1      y 1,335.18
-west   hdr_type[1:0]       Metal3           2      y 1,336.02 to 1,336.86        0.84
-west   hdr_tag[7:0]        Metal3           8      y 1,337.70 to 1,343.58        0.84
-east   pt_out[263:132]     Metal5           132    y 1,075.62 to 1,185.66        0.84
-east   pt_out[131:0]       Metal3           132    y 1,156.26 to 1,266.30        0.84
-east   res_valid           Metal3           1      y 1,267.98
-east   res_type[1:0]       Metal3           2      y 1,268.82 to 1,269.66        0.84
-east   res_tag[7:0]        Metal3           8      y 1,270.50 to 1,276.38        0.84
-east   res_action[63:0]    Metal3           64     y 1,277.22 to 1,330.14        0.84
-south  clk                 Metal4           1      x 1,416.00
-south  rst_n               Metal2           1      x 1,423.20
-south  scan_en             Metal2           1      x 1,421.28
-south  test_mode           Metal4           1      x 1,421.28
-south  scan_in[11:0]       Metal2, Metal4   12     see Test                      0.96
-south  scan_out[11:0]      Metal2, Metal4   12     see Test                      0.96
-=====  ==================  ===============  =====  ============================  =========
+=====  ========================  ===========================================  =====
+Side   Band, y (um)              Ports                                        Pins
+=====  ========================  ===========================================  =====
+west   980.20 to 1,106.51        hdr_data[159:0]                              160
+west   1,107.51 to 1,234.83      pt_in[263:0]                                 264
+west   1,235.83 to 1,362.14      hdr_data[319:160], hdr_valid,                171
+                                 hdr_type[1:0], hdr_tag[7:0]
+east   980.20 to 1,106.51        rst_n, scan_en, test_mode, scan_in[11:0],    27
+                                 scan_out[11:0]
+east   1,107.51 to 1,234.83      pt_out[263:0]                                264
+east   1,235.83 to 1,362.14      res_valid, res_type[1:0], res_tag[7:0],      75
+                                 res_action[63:0]
+south  x 1,416.00 (R3)           clk, on Metal4                               1
+=====  ========================  ===========================================  =====
 
-That is 595 pins on the west edge, 339 on the east edge and 28 on the south edge. The
-pass-through runs straight across the spine, so pt_in[n] and pt_out[n] sit at the same
-height on the same layer. The pins keep 10 um clear of the partition corners.
+That is 595 pins on the west edge, 366 on the east edge and clk alone on the south edge.
+The west and east pins are on Metal3 and Metal5. The pin constraints split each bus into
+groups, and a group keeps to one layer: hdr_data in four groups of 80 bits (the last one
+with hdr_valid, hdr_type and hdr_tag), pt_in and pt_out in two halves of 132 bits each, and
+the results in one group. The pass-through runs straight across the spine, with pt_in and
+pt_out in the same band and bit order. The reset and test pins share the east edge with
+the results, below the pass-through.
+
+The exact position and layer of each pin come from the block's abstract. R3's positions
+no longer apply, and the next layout of the top gives the new ones.
 
 ``make check-lef-pins`` reads the abstract and fails if any pin lies off the die edge or
 differs in layer or side from the routed layout. It prints the pins by side and layer, and
 ``make handoff`` runs it on the delivered abstract. ``make check-lef-pins-bad`` shows it
 failing on an abstract with a pin 5 um inside the west edge. After the next layout,
 ``make views-stewartia_pcl`` writes the new abstract.
+
+The engine partition's abstract (``pcl_engine.lef``), delivered for timing and checking
+the block level by level, has pins on two edges. In the partition's own orientation its
+ring ports stand on the east edge, which faces the channel in all four copies, and every
+other port stands on the south edge on Metal4, with clk at the middle. The south edge faces
+the spine in every copy. Ring input bit i (Metal3) and ring output bit i (Metal5) share a
+height, from 10.08 um above the south edge at a pitch of 1.68 um, so the ring hops between
+the two north and between the two south partitions cross the channels straight.
+``make check-lef-pins`` checks this abstract too.
 
 Supply
 ======
@@ -107,17 +114,18 @@ Keep your own cells and wires outside the outline, with the kit's spacing rules 
 shapes that reach past it. In run R3 a TopMetal1 supply strap of the south channel, at
 x 1,417.34 um, starts 0.63 um below the south edge, and the abstract's obstruction
 reaches the same 0.63 um below the outline (``make check-lef-pins`` notes it). In the GDS
-of R3, NWell reaches 0.24 um past the west and east edges. The south pins lie at the
-mouth of the 24.96 um channel between the two south partitions, so bring their wires in
-from below.
+of R3, NWell reaches 0.24 um past the west and east edges. The clk pin lies at the mouth
+of the 24.96 um channel between the two south partitions, so bring its wire in from below.
 
 Clock
 =====
 
 clk is on Metal4 at x 1,416.00 um on the south edge. A root buffer beside the pin drives
-the block's H-tree, which reaches the four partition clk pins (the taps) and the top's
-register branch. The port budgets count from the mean clock arrival at the block's
-registers. Where your registers on the other side of a port are clocked at that arrival,
+the block's H-tree, which reaches the four partition clk pins (the taps), the top's
+register branch and an input branch. The input branch clocks the header and pass-through
+input registers 0.25 ns ahead of the register branch, so that their hold at the pins needs
+no delay cells. This stays inside the block and leaves the port budgets as they are. The
+port budgets count from the mean clock arrival at the block's registers. Where your registers on the other side of a port are clocked at that arrival,
 the budgets apply as they stand, and any difference adds to or takes from them. Balance
 your tree to the figures below, or take them from the block's Liberty views, which give
 its clock tree paths at each corner.
@@ -126,15 +134,16 @@ its clock tree paths at each corner.
 Clock figure (run R3)                   slow         typ          fast
 ======================================  ===========  ===========  ===========
 mean arrival at the registers           3.192 ns     2.003 ns     1.349 ns
-earliest sink, a clock gate             2.463 ns                  1.073 ns
+earliest sink, a clock-gate pin         2.463 ns                  1.073 ns
 latest sink                             3.578 ns                  1.549 ns
 tap arrivals                            1.009 to                  0.443 to
                                         1.022 ns                  0.454 ns
 ======================================  ===========  ===========  ===========
 
 The mean arrival comes from the sign-off report of R3 (``make signoff-stewartia_pcl``), the
-other figures from ``make clock-report``. The clock report of the next run gives the new
-ones.
+other figures from ``make clock-report``. In R3 every register of the top hung on one
+branch, and the input branch comes with the next layout. The clock report of the next run
+gives the new figures, and ``make tap-report`` writes them as a table.
 
 Reset
 =====
@@ -176,25 +185,26 @@ Tie test_mode and scan_en to 0 in function. The block buffers scan_en to every s
 and clock gate itself. The port budgets of the scan modes are in the budgets guide
 (section Top ports).
 
-The block has twelve mux-D scan chains, four in the top and two in each engine. Their pins
-are on the south edge at a pitch of 0.96 um (positions of run R3).
+The block has twelve mux-D scan chains, four in the top and two in each engine. Chain k
+runs from scan_in[k] to scan_out[k], and the pins are on the east edge below the
+pass-through (see Pins).
 
-======  ==========  =============================  =============================  ======
-Chain   Level       scan_in                        scan_out                       Flops
-======  ==========  =============================  =============================  ======
-0       top         Metal2, x 1,405.92             Metal4, x 1,409.76             767
-1       top         Metal2, x 1,410.72             Metal2, x 1,422.24             767
-2       top         Metal4, x 1,422.24             Metal4, x 1,427.04             767
-3       top         Metal2, x 1,428.00             Metal4, x 1,428.00             764
-4       u_engine0   Metal2, x 1,406.88             Metal2, x 1,408.80             2,151
-5       u_engine0   Metal2, x 1,407.84             Metal2, x 1,409.76             2,151
-6       u_engine1   Metal2, x 1,427.04             Metal2, x 1,425.12             2,151
-7       u_engine1   Metal2, x 1,426.08             Metal2, x 1,424.16             2,151
-8       u_engine2   Metal4, x 1,426.08             Metal4, x 1,424.16             2,151
-9       u_engine2   Metal4, x 1,425.12             Metal4, x 1,423.20             2,151
-10      u_engine3   Metal4, x 1,405.92             Metal4, x 1,407.84             2,151
-11      u_engine3   Metal4, x 1,406.88             Metal4, x 1,408.80             2,151
-======  ==========  =============================  =============================  ======
+======  ==========  ======
+Chain   Level       Flops
+======  ==========  ======
+0       top         767
+1       top         767
+2       top         767
+3       top         764
+4       u_engine0   2,151
+5       u_engine0   2,151
+6       u_engine1   2,151
+7       u_engine1   2,151
+8       u_engine2   2,151
+9       u_engine2   2,151
+10      u_engine3   2,151
+11      u_engine3   2,151
+======  ==========  ======
 
 The lengths come from the scan stitch logs of R3 and R1, and ``make scan-shift`` shifts
 through all twelve chains of the routed netlists. The longest chain sets a load at 2,151
@@ -263,8 +273,8 @@ figure.
 ==================================  =====================================================  ==============================
 Item                                Figure                                                 Next figure from
 ==================================  =====================================================  ==============================
-spine congestion                    Metal3 at 136.5% and Metal5 at 88.6% at global         ``make layout-stewartia_pcl``
-                                    route, 17.4% of the die over capacity (R3)
+spine congestion                    Metal3 at 136.5% and Metal5 at 88.6% at global         ``make check-spine-tracks``,
+                                    route, 17.4% of the die over capacity (R3)             ``make layout-stewartia_pcl``
 detailed route                      581,824 router faults after one pass (R3)              ``make layout-stewartia_pcl``
 DRC                                 14 of 17 rules fail, 29,237 at M2.b (R3)               ``make signoff-stewartia_pcl``
 LVS                                 74 shorts (R3)                                         ``make signoff-stewartia_pcl``
@@ -273,9 +283,13 @@ slew and load                       up to 5.2 ns and 1,636 fF (R3)              
 setup at sign-off                   -2.66 ns slow and -0.18 ns typical, 98 endpoints,      ``make signoff-stewartia_pcl``
                                     TNS -62.3 ns (R3)
 flat timing                         setup -0.71 ns slow, hold -0.026 ns (R3)               ``make flat-timing``
-skew over flops and clock gates     1.12 ns slow against 0.6 ns (R3)                       ``make clock-report``
+clock skew                          1.12 ns slow against 0.6 ns, over flip-flops and       ``make clock-report``
+                                    clock gates (R3). Gate pins are no longer skew
+                                    endpoints, and the report now measures register
+                                    clock pins only.
 SRAM clock advance                  13 of 24 outside 0.2 to 0.4 ns at slow, 24 at fast     ``make clock-report``
-                                    (R3)
+                                    (R3). The advance is now a design figure, flagged
+                                    at slow and not judged.
 hold buffers of the top             2.035% of its cell area against under 2% (R3)          ``make check-hold-buffers``
 static IR drop                      VSS 2.27% (27.2 mV) against 1.5% (R3)                  ``make signoff-stewartia_pcl``
 gate-level simulation               the trie stage's schedule assertion fires from a       ``make signoff-stewartia_pcl``

@@ -390,25 +390,30 @@ Block
 The block is a rectangle 1.2 times as wide as it is tall. Two rows of two
 partitions sit above and below a horizontal spine that holds the top logic and
 the hit counters. A plain 25 um channel separates the west and east partitions
-of each row, which is the chip's die budget for channels.
+of each row, which is the chip's die budget for channels. The ring hops between
+the two north partitions and between the two south partitions cross these
+channels.
 
 ::
 
-    +-------------------------------+--+-------------------------------+
-    | SRAM   |  u_engine0  (R0)     |  |    u_engine1  (MY)   |  SRAM  |
-    | column |        ports south   |  |   ports south        | column |
-    +-------------------------------+--+-------------------------------+
-    | hdr, pt_in  composer  ctr0 ctr3 config  ctr1 ctr2  merge, pt_out |
-    +-------------------------------+--+-------------------------------+
-    | SRAM   |        ports north   |  |   ports north        |  SRAM  |
-    | column |  u_engine3  (MX)     |  |    u_engine2  (R180) | column |
-    +-------------------------------+--+-------------------------------+
-                         clk, rst_n and test, south middle
+    +---------------------------------+--+---------------------------------+
+    |  SRAM  |    u_engine0  (R0)     |  |     u_engine1  (MY)    |  SRAM  |
+    | column |      ports south  ring |  | ring  ports south      | column |
+    +---------------------------------+--+---------------------------------+
+    | hdr                  [ ctr3 R0 ]    [ ctr2 MY ]                  res |
+    | pt_in            xbar          config          xbar           pt_out |
+    | hdr  [ ctr0 MX ]                                    [ctr1 R180] test |
+    +---------------------------------+--+---------------------------------+
+    | column |      ports north  ring |  | ring  ports north      | column |
+    |  SRAM  |    u_engine3  (MX)     |  |     u_engine2  (R180)  |  SRAM  |
+    +---------------------------------+--+---------------------------------+
+                                       clk
 
-The partition is drawn once with its ports on its south edge and its SRAM
-column at its west edge. The placements below turn each port edge toward the
-spine and put the SRAM columns at the block's west and east edges, with the
-logic toward the centre.
+The partition is drawn once with its ports on its south edge, its ring ports on
+its east edge and its SRAM column at its west edge. The placements below turn
+each port edge toward the spine and each ring edge toward the channel, and put
+the SRAM columns at the block's west and east edges, with the logic toward the
+centre.
 
 ============  ===========  ===========
 Instance      Position     Orientation
@@ -438,31 +443,82 @@ Metal5, which runs horizontally, so no signal crosses the column vertically.
 Spine
 -----
 
-The header input, the first pass-through stage and the key composer sit at the
-west end of the spine. The configuration master and the centre of the clock
-tree sit in the middle, above the channel. The merge, the result port register
-and the second pass-through stage sit at the east end. Each hit counter is
-placed in front of its engine, with its pins toward that engine's port edge and
-the counter logic between. Counters 0 (MX) and 3 (R0) sit side by side on the
-centre line of the west half, and counters 1 (MX) and 2 (R0) in the east half.
-The middle and both ends of the spine stay free of macros.
+The 595 header and pass-through input registers stand at the west end of the
+spine in eight columns, 20 um apart from the west edge, each beside its pin.
+They are held there through global placement and then released for
+legalization. Left to the placer, they would be pulled toward the crossbars and
+the second pass-through stage and would lose the early clock branch that pays
+for their hold (see Clocking). Each key crossbar stands under the key pins of
+its two engines, at x 738 to 936 um in the west half and 1,898 to 2,096 um in
+the east, with its key registers under those pins. The configuration master
+and the centre of the clock tree sit in the middle, above the channel. The
+merge, the result port register and the second pass-through stage sit at the
+east end.
+
+The two hit counters of each half stand on either side of its crossbar, with
+their pins toward their own engine across the spine. A counter whose pins face
+north stands at the spine's south edge, and one whose pins face south stands
+at its north edge, 5 um from the partition edge behind it. The free band beside
+each counter is therefore a single band, and no route has to cross a memory to
+reach it. No memory may stand under a crossbar.
+
+=======  ===========  =========  ===============  ===================
+Counter  Orientation  Pins face  Spine edge       x (um)
+=======  ===========  =========  ===============  ===================
+0        MX           north      south            92.16 to 508.80
+3        R0           south      north            945.12 to 1,361.76
+2        MY           south      north            1,472.16 to 1,888.80
+1        R180         north      south            2,325.12 to 2,741.76
+=======  ===========  =========  ===============  ===================
+
+Each counter keeps cells out of a halo of 25 um on its pin edge and 5 um on
+its other edges, which leaves room for the vertical tracks along the pin edge.
+The spine's cells are placed at a density of 0.70, which spreads the crossbars
+rather than packing them against the inner counters.
 
 Pins
 ----
 
-=================================  ============================================
-Side                               Ports
-=================================  ============================================
-west, within the spine             hdr_valid, hdr_type, hdr_tag, hdr_data, pt_in
-east, within the spine             res_valid, res_type, res_tag, res_action,
-                                   pt_out
-south middle, in the channel       clk, rst_n, scan_en, test_mode, scan_in,
-                                   scan_out
-partition, port edge               all engine ports, clk at the middle
-=================================  ============================================
+The ports of the spine keep 10 um clear of the partition corners, and the
+span between them, from y 980.20 to 1,362.14 um, is split into three bands of
+equal height on each edge.
 
-The west edge of the spine carries 595 pins. On Metal3 and Metal5 the 400 um
-edge offers 952 tracks per layer, so the pins fit at every other track.
+=====================================  ============================================
+Side                                   Ports
+=====================================  ============================================
+west, lower band                       hdr_data[159:0]
+west, middle band                      pt_in
+west, upper band                       hdr_data[319:160], hdr_valid, hdr_type,
+                                       hdr_tag
+east, lower band                       rst_n, scan_en, test_mode, scan_in, scan_out
+east, middle band                      pt_out
+east, upper band                       res_valid, res_type, res_tag, res_action
+south, middle of the channel           clk
+partition, port edge                   all engine ports but the ring, clk at the
+                                       middle
+partition, east edge                   ring_in_valid, ring_in_data,
+                                       ring_out_valid, ring_out_data
+=====================================  ============================================
+
+The pass-through runs along the middle band in the same bit order on both
+edges. A pin group keeps to one layer, so each bus of the spine is split into
+halves, one on Metal3 and one on Metal5. The west edge carries 595 pins, the
+east edge 366 and the south edge clk alone. A band of about 127 um offers about
+300 tracks per layer, and no group has more than 132 pins, so the pins fit at
+every other track. The reset and test ports stand below the pass-through on the
+east edge, where the spine has tracks to spare. In the south channel they would
+run up beside the clock trunk and cross the ring hop between the south
+partitions.
+
+The engine's ring ports stand on its east edge, which faces the channel in all
+four copies. Ring input bit i (Metal3) and ring output bit i (Metal5) share a
+height, the valid bits first, from 10.08 um above the port edge at a pitch of
+1.68 um. The hops between the two north partitions and between the two south
+partitions therefore cross the channel straight, the hop from u_engine1 to
+u_engine2 crosses the spine beside the channel, and no ring hop runs along the
+spine. The top puts a buffer at each partition output pin except the ring
+hops from partition to partition, which stay unbuffered, because a buffer
+placed in the spine would pull a hop out of the channel and back.
 
 Layers
 ------
@@ -479,8 +535,19 @@ top        Metal1 to TopMetal1  Metal1 rails, Metal5 and TopMetal1 straps in  To
                                 TopMetal1 pins
 =========  ===================  ============================================  ===========
 
-The top keeps TopMetal2 for power. The clock tree runs on Metal5 and TopMetal1
-within the spine and the channels. The SRAMs' VDDARRAY supply joins VDD.
+The top keeps TopMetal2 for power. The SRAMs' VDDARRAY supply joins VDD.
+
+The upper clock tree of the top, the H-tree's trunk and branches, is held to
+Metal5 and TopMetal1 by the router's clock layer range. The trunk and the stubs
+to the partition clk pins run upright on TopMetal1 and the branches run along
+the spine on Metal5. Every H-tree net, the nets of its delay chains included,
+is routed at double width and double spacing. The routed H-tree is checked
+against these layers and this rule (``make check-htree``).
+
+Global routing holds back 0.65 of the Metal2 capacity for pin access at both
+levels, and 0.15 of each layer from Metal4 up. It holds back 0.5 of Metal3 in
+the engine but only 0.3 in the top, because the spine runs short of horizontal
+tracks rather than of pin access.
 
 Sizes
 -----
@@ -533,15 +600,21 @@ the 27,000 that the requirements estimate. Every function of the top stays,
 and no logic is added to make up the difference.
 
 The spine height follows from the counters and the routing. A counter is
-191.34 um tall, which leaves about 104 um above and below it for the counter
-logic and the crossing wires. Two counters side by side are 833 um long and
-fit within the west half of the spine (1,402 um) with room at both ends. The
-busiest cut of the spine carries about 790 nets (pass-through, four keys,
-results, ring and clock trunk). Beside a counter the 209 um without macro
-leaves 496 Metal3 tracks, and Metal5 offers 952 tracks over the whole height,
-less the power straps. The first placements showed about 1,520 nets at the
-busiest cut, because the key composer spreads across the spine, and global
-route overflows. This is an open item of the floorplan.
+191.34 um tall and stands 5 um from one edge of the spine, which leaves a
+single band of about 205 um beside it, or about 490 Metal3 tracks, for the
+counter logic and the wires along the spine. Metal5 crosses the counters and
+offers about 950 tracks over the whole height, less the power straps.
+
+The pass-through, the header window on its way to the east crossbar, the engine
+results on their way to the merge and the clock branches run along the spine.
+The keys stay under their engines' key pins, and the ring hops run across the
+channels and the spine rather than along it. Before placement, the spine track check
+(``make check-spine-tracks``) places the ports from the pin constraints, stands
+the interface registers at their pins and the rest of the logic along the data
+flow, and counts the nets across each 100 um cut of the spine against the free
+Metal3 and Metal5 tracks of that cut. It fails if a cut plans more than 80% of
+its tracks or if a memory stands under a crossbar. The floorplan remains an
+open item until a global route of the top ends without overflow.
 
 Clocking
 ========
@@ -559,24 +632,51 @@ corners.
 Each partition builds a tree from its clk pin, the same for all four.
 The registers of the top hang on a branch from the centre of the spine whose
 insertion is balanced to a tap arrival plus the partition's internal insertion,
-so paths between the levels see matched clocks.
+so paths between the levels see matched clocks. The header and pass-through
+input registers hang on a branch of their own, balanced 0.25 ns ahead of the
+register branch. Their ports have a minimum input delay of 0 ns from the mean
+clock arrival, and the early clock covers their hold at the pins without delay
+cells. Their setup gives up the same 0.25 ns.
 
 ==========================================  ====================================
 Quantity                                    Plan
 ==========================================  ====================================
 insertion, clk pin to any sink              about 3.5 ns
-skew set                                    flip-flop and clock-gate clock pins,
-                                            flat over both levels
+skew set                                    register clock pins, flat over both
+                                            levels, including the registers
+                                            behind clock gates and the early
+                                            input group
+early input group                           0.25 ns ahead of the register
+                                            branch, within the skew set
 tap arrivals                                reported at the slow and fast
                                             corners
 SRAM clock pins                             0.3 ns +/- 0.1 ns ahead of the
-                                            registers around them
+                                            registers around them at the slow
+                                            corner, reported at both corners
 ==========================================  ====================================
 
-The SRAM clock advance helps read-data setup and the SRAMs' large input hold.
+A clock gate's own clock pin is not a skew endpoint. It arrives ahead of its
+registers by the gate's delay and its subtree (about 0.9 ns in the engine and
+0.6 to 0.9 ns in the top), by design, and the gate's enable is timed by the
+clock-gating setup and hold checks. The registers behind a gate count in the
+skew set like any other.
+
 The SRAM clock pins are kept out of the skew set and reported as an offset
-group against a separate window, because counting them would spend half the
-skew limit.
+group, because counting them would spend half the skew limit. Their advance is
+a design figure, not a requirement. At the slow corner it gives read-data
+setup the time that it needs, and it is planned there at 0.3 ns +/- 0.1 ns.
+At the fast corner it is reported only. The requirements that it serves are
+setup and hold at the SRAM pins, which are timed flat at every corner. The
+advance is made of cell delay and shrinks at the fast corner while the SRAMs'
+input hold does not, so hold at the SRAM inputs at the fast corner is met by
+delay cells where the advance falls short.
+
+The clock report (``make clock-report``) measures the tap arrivals, the
+insertion to each partition clk pin and to the last register of each level,
+the skew and the SRAM clock advance, flat over both levels at the slow and fast
+corners. It fails on the tap spread, the insertion or the skew, and it flags an
+SRAM whose advance lies outside the window at the slow corner without failing.
+``make tap-report`` writes these figures for a run as a table.
 
 Clock trees as built
 --------------------
@@ -588,25 +688,32 @@ registers that take its read data. The buffer's size trims the lead, and it
 stands at the tapped net's driver, so the long wire to the SRAM does not load
 the tree.
 
-The top's H-tree (``flow/stewartia_pcl/htree.tcl``) is 19 equal sg13g2_buf_16
-buffers at mirrored positions: a root buffer by the clk pin, three trunk
-buffers up the south channel, a centre buffer, mirrored west and east branch
-buffers and four stub buffers to the partition clk pins. The branches end at
-x 1,134.92 and 1,699.00 um, because the counter memories and their halos
-cover the spine's centre line at the partitions' clk pins, and the branch wire
-runs on over the counters. The register branch and the counter branch start
-beside the centre buffer. A chain of sg13g2_buf_2 delay buffers ahead of each
-balances the registers to a tap arrival plus the engine's insertion
-(``ENGINE_CLOCK_INSERTION``, 2.1 ns), and the counters to 0.3 ns ahead of the
-registers on their data pins. The script builds the top's register tree
-below that branch with the tree builder and leaves the flow's own call
-nothing to build.
+The top's H-tree (``flow/stewartia_pcl/htree.tcl``) is made of equal
+sg13g2_buf_16 buffers at mirrored positions: a root buffer by the clk pin,
+three trunk buffers up the south channel, a centre buffer, three branch buffers
+on each side at most 300 um apart, and four stub buffers to the partition clk
+pins. The branches run to the stub buffers beside the partitions' clk pins
+(x 702.24 and 2,131.68 um), because no counter stands on the spine's centre
+line there. Branch buffers stand in the nearest row clear of the counters and
+their halos.
 
-Clock gates are the weak point of the skew set. A gate's clock pin arrives
-ahead of its registers by the gate's own delay and its subtree, about 0.9 ns
-in the engine and 0.6 to 0.9 ns in the top, so the spread over flip-flops and
-clock gates exceeds the 0.6 ns limit while the flip-flops alone stay within
-0.12 ns at the top. This is an open item.
+Three branches start beside the centre buffer: the register branch
+(clk_htree_registers), the input branch (clk_htree_inputs) and the counter
+branch (clk_htree_memories), which feeds a buffer beside each counter's clock
+pin through mirrored buffers at the west and east branch ends. A chain of
+sg13g2_buf_2 delay buffers ahead of each branch balances the registers to a tap
+arrival plus the engine's insertion (``ENGINE_CLOCK_INSERTION``, 2.1 ns), the
+input registers to 0.25 ns less (``HTREE_INPUT_ADVANCE``), and the counters to
+0.3 ns ahead of the registers on their data pins. The nets of the delay chains
+take the H-tree's double-width rule like the rest of the tree. The script finds
+the input registers by query, as the registers whose D pin a header or
+pass-through port reaches through at most three cells (the port buffers and
+the hold multiplexer).
+
+The script builds the trees behind the clock gates first and then the register
+tree and the input tree below their branches, so that the tree builder balances
+the registers behind the gates against the others. It leaves the flow's own
+tree-builder call nothing to build.
 
 Power
 =====
