@@ -232,7 +232,6 @@ if { $utilization < $low || $utilization > $high } {
 # Check that every signal port is on its edge and the centre port in the middle
 set off_edge 0
 set signal_ports 0
-set side_ports 0
 foreach bterm [$block getBTerms] {
   set boxes {}
   foreach bpin [$bterm getBPins] {
@@ -253,28 +252,6 @@ foreach bterm [$block getBTerms] {
   }
   incr signal_ports
   set box [lindex $boxes 0]
-
-  # Hold a side port to its own edge and layers
-  set side_port 0
-  if { [info exists ::pin_side_edge] } {
-    foreach pattern [concat {*}$::pin_side_pairs] {
-      if { [string match $pattern [$bterm getName]] } {
-        set side_port 1
-      }
-    }
-  }
-  if { $side_port } {
-    incr side_ports
-    switch $::pin_side_edge {
-      west { set on_edge [expr { [$box xMin] == [$die xMin] }] }
-      east { set on_edge [expr { [$box xMax] == [$die xMax] }] }
-    }
-    if { !$on_edge || [[$box getTechLayer] getName] ni $::pin_side_layers } {
-      fail "port [$bterm getName] is not on the $::pin_side_edge edge on $::pin_side_layers"
-      incr off_edge
-    }
-    continue
-  }
   switch $::pin_edge {
     south { set on_edge [expr { [$box yMin] == [$die yMin] }] }
     north { set on_edge [expr { [$box yMax] == [$die yMax] }] }
@@ -301,7 +278,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 if { $off_edge == 0 && $signal_ports > 0 } {
-  pass "[expr { $signal_ports - $side_ports }] signal ports on the $::pin_edge edge, $side_ports on the side edge"
+  pass "$signal_ports signal ports on the $::pin_edge edge"
 } elseif { $signal_ports == 0 } {
   fail "the layout has no signal ports"
 } else {

@@ -35,15 +35,16 @@ set ::pin_groups_east {
   {key_valid key_cfg key_data*}
 }
 
-# Ring ports on the east edge, which faces the channel in every copy, from the
-# south corner. Each ring input bit and output bit share a height, on Metal3 and
-# Metal5, so that the hops between the north and between the south copies cross
-# the channel straight and no ring hop runs along the spine.
-set ::pin_side_edge east
-set ::pin_side_layers {Metal3 Metal5}
-set ::pin_side_pitch 1.68
-set ::pin_side_start 10.08
-set ::pin_side_pairs {
+# Ring ports at the east end of the south edge, which lies at the spine's
+# middle in every copy, input bit i on Metal2 and output bit i on Metal4 at the
+# same place, one track apart. The hops between the north and between the south
+# copies then meet across the middle of the spine, the hop from the north-east
+# to the south-east copy runs straight across it, and no ring wire enters a
+# channel or passes over a counter.
+set ::pin_end_layers {Metal2 Metal4}
+set ::pin_end_pitch 0.48
+set ::pin_end_margin 0.96
+set ::pin_end_pairs {
   {ring_in_valid ring_out_valid}
   {ring_in_data* ring_out_data*}
 }

@@ -98,33 +98,41 @@ if { $cursor > $edge_high || $first < $edge_low } {
   error "ports do not fit the $::pin_edge edge"
 }
 
-# Put the side ports on their own edge from the corner with the main edge, the
-# two buses of each pair on two layers at the same heights, so that a hop
-# between mirrored copies runs straight across
-if { [info exists ::pin_side_edge] } {
-  set side_pitch [expr { round($::pin_side_pitch * $dbu) }]
-  set position [expr { round($::pin_side_start * $dbu) }]
-  set x [expr { $::pin_side_edge eq "east" ? double([$die xMax]) / $dbu : double([$die xMin]) / $dbu }]
-  set side_count 0
-  foreach pair $::pin_side_pairs {
+# Put the end ports at the east end of the main edge, the two buses of each
+# pair on two layers at the same places, one track apart, so that the hops
+# between mirrored copies meet in the spine's middle without entering a channel
+if { [info exists ::pin_end_pairs] } {
+  set end_pitch [expr { round($::pin_end_pitch * $dbu) }]
+  set end_count 0
+  set end_names {}
+  foreach pair $::pin_end_pairs {
     set buses [list [expand_ports $block [lindex $pair 0]] [expand_ports $block [lindex $pair 1]]]
     if { [llength [lindex $buses 0]] != [llength [lindex $buses 1]] } {
-      error "side ports [lindex $pair 0] and [lindex $pair 1] differ in width"
+      error "end ports [lindex $pair 0] and [lindex $pair 1] differ in width"
     }
     foreach first [lindex $buses 0] second [lindex $buses 1] {
-      set along [expr { double($position) / $dbu }]
-      foreach name [list $first $second] layer_name $::pin_side_layers {
-        set side_width [expr { double([[[ord::get_db_tech] findLayer $layer_name] getWidth]) / $dbu }]
-        place_pin -pin_name $name -layer $layer_name -location [list $x $along] \
-          -pin_size [list [expr { 5 * $side_width }] $side_width] -force_to_die_boundary
-        lappend placed $name
-        incr side_count
-      }
-      incr position $side_pitch
+      lappend end_names [list $first $second]
     }
   }
-  puts [format "pins on the %s edge: %d from %.2f to %.2f um" $::pin_side_edge $side_count \
-    $::pin_side_start [expr { double($position) / $dbu }]]
+  set last [expr { $track_origin + (($edge_high - round($::pin_end_margin * $dbu) - $track_origin) / $track_step) * $track_step }]
+  set position [expr { $last - ([llength $end_names] - 1) * $end_pitch }]
+  if { $position <= $cursor + $group_gap } {
+    error "end ports overlap the east groups"
+  }
+  puts [format "pins %-24s %4d pairs from %.2f um" [lindex $end_names 0 0] [llength $end_names] \
+    [expr { double($position) / $dbu }]]
+  foreach names $end_names {
+    foreach name $names layer_name $::pin_end_layers {
+      set end_layer [[ord::get_db_tech] findLayer $layer_name]
+      set end_width [expr { double([$end_layer getWidth]) / $dbu }]
+      place_pin -pin_name $name -layer $layer_name \
+        -location [list [expr { double($position) / $dbu }] [expr { double([$die yMin]) / $dbu }]] \
+        -pin_size [list $end_width [expr { 5 * $end_width }]] -force_to_die_boundary
+      lappend placed $name
+      incr end_count
+    }
+    incr position $end_pitch
+  }
 }
 
 # Check that the plan covers every port exactly once
