@@ -217,5 +217,6 @@ clean:
 	rm -rf $(BUILD_DIR)/synth $(PNR_DIR) $(SIGNOFF_DIR)
 
 # The project's own checks on the laid-out levels
-own-checks: check-floorplan check-top-floorplan check-hold-buffers scan-shift flat-timing clock-report bench-sim
+own-checks: check-floorplan check-top-floorplan check-spine-tracks check-hold-buffers scan-shift flat-timing clock-report \
+            check-htree bench-sim
 	$(MAKE) --no-print-directory four-state FOUR_STATE_SOURCE=layout

@@ -45,12 +45,16 @@ step() {
 # Run the testbench, coverage, mutants and the lock
 step function make function
 
-# Run the bench in the simulator for the RTL's assertions, and show one failing on bad RTL
+# Run the bench in the simulator with the bound checkers and monitors, and show each failing on bad RTL
 step bench_sim make bench-sim
 step write_hold_bad make write-hold-bad
+step engine_monitor_bad make engine-monitor-bad
+step window_hold_bad make window-hold-bad
+step status_window_bad make status-window-bad
 
 # Show the engine floorplan check failing on a bad input
 step floorplan_check_bad make check-floorplan-bad
+step lef_pins_bad make check-lef-pins-bad
 
 # Synthesize both levels and prove them equal to the RTL
 step synth make synth
@@ -62,6 +66,8 @@ step layout_pcl_engine make layout-pcl_engine
 step equiv_final_pcl_engine make equiv-final-pcl_engine
 step floorplan_check make check-floorplan
 step layout_stewartia_pcl make layout-stewartia_pcl
+step spine_tracks make check-spine-tracks
+step spine_tracks_bad make check-spine-tracks-bad
 step equiv_final_stewartia_pcl make equiv-final-stewartia_pcl
 
 # Judge each level's constraints on its placed layout
@@ -80,6 +86,8 @@ step flat_timing make flat-timing
 step flat_timing_bad make flat-timing-bad
 step clock_report make clock-report
 step clock_report_bad make clock-report-bad
+step htree make check-htree
+step htree_bad make check-htree-bad
 
 for name in function early; do
   if [ -f "build/ci/$name.log" ]; then

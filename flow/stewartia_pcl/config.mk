@@ -100,13 +100,15 @@ export PROJECT_ROOT
 # crossbars packed against the inner counters and the global route overflowed
 # there; 0.70 spread them (0.60 lengthened the buses and overflowed more).
 export PLACE_DENSITY = 0.70
-# The header and pass-through input registers stand beside their pins, in eight
-# columns 20 um apart from the west edge, through global placement
+# The header and pass-through input registers stand beside their pins, in
+# twelve columns 36 um apart from the west edge, through global placement.
+# Packed into eight columns 20 um apart they left the west end with the worst
+# gcells of the global route and a third of the router's faults.
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/input_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/input_registers_release.tcl
 export INPUT_REGISTER_PORTS = hdr_* pt_in*
-export INPUT_REGISTER_COLUMNS = 8
-export INPUT_REGISTER_PITCH = 20
+export INPUT_REGISTER_COLUMNS = 12
+export INPUT_REGISTER_PITCH = 36
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/partition_buffers.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
