@@ -14,7 +14,9 @@ export NUM_CORES ?= 4
 
 # Netlist and constraints
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/pcl_engine/synth.v
+# The netlist comes from the build folder that the project's make was given
+ENGINE_BUILD_DIR := $(if $(BUILD_DIR),$(abspath $(BUILD_DIR)),$(PROJECT_DIR)/build)
+export SYNTH_NETLIST_FILES ?= $(ENGINE_BUILD_DIR)/synth/pcl_engine/synth.v
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints/pcl_engine
 export SDC_FILE ?= $(LEVEL_DIR)/flow.sdc
 
@@ -58,6 +60,11 @@ export PLACE_DENSITY = 0.70
 # Timing-driven placement is off on this kit once scan flops are in
 export GPL_TIMING_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 0.1
+# Hold repair leaves the SRAM inputs 0.2 ns, against 0.1 ns elsewhere, for the
+# slack that flat timing loses there to the kit Liberty's pin capacitance
+# ranges and that the routed wires take from the estimates. The value was set
+# by trial, as the run record Engine SRAM input hold describes.
+export SRAM_HOLD_UNCERTAINTY = 0.15
 # Repair keeps a fifth of each slew and load limit in hand for the extracted wires
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
