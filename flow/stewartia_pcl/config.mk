@@ -132,8 +132,8 @@ export CAP_MARGIN = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Global routing
-# The spine overflows its horizontal tracks (an open item of the floorplan),
-# so global routing goes on and detailed routing ends after its first pass.
+# The global route still ends with some overflow beside the inner counters (an
+# open item of the floorplan), so it goes on, and detailed routing runs its
+# full course from it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/partition_antennas.tcl
