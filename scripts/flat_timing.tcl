@@ -44,7 +44,10 @@ switch -- $corner {
     stop "unknown corner $corner"
   }
 }
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+# Take the standard cells from the flow's platform, as the layout and sign-off
+# do. The kit's later release gives input pins capacitance ranges, which slowed
+# the engines' SRAM clock branches by up to 0.16 ns against the sign-off's view.
+set libraries [list [setting FLOW_HOME]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib]
 foreach size {256x64 512x64 512x32} {
   lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_corner.lib
 }
