@@ -1,0 +1,83 @@
+Top spine re-plan
+=================
+
+Run R3 left the top unroutable: the spine's horizontal layers overflowed (Metal3 at 136.5% of
+its global-route capacity, 134,000 gcell tracks over, 17.4% of the die above 100%) and the
+detailed route stopped after one pass with 581,824 faults. The key composer was then shared
+over two cycles (19,719 cells at synthesis against 26,635), and the spine was planned again
+around the two crossbars. This record gives the trials that decided the plan, in the order
+they ran. Each trial is a full-size flow from floorplan to global route, most of them on to
+detailed route, on the new netlist, with 4 to 8 threads. Slack is the flow's at global route
+(func, slow corner, 5% OCV).
+
+Trials
+------
+
+=====  =============================================================  ======  ======  =========  ======  ======  ==========
+Trial  Change against the trial before                                Metal3  Metal5  Overflow   Die     Slack   Router
+                                                                                      (tracks)   >100%   (ns)    faults
+=====  =============================================================  ======  ======  =========  ======  ======  ==========
+R3     old composer, counters side by side on the centre line         136.5%  88.6%   134,000    17.4%   --      581,824
+T1     shared composer, counters on either side of each crossbar,     101.8%  76.9%   60,611     10.1%   +0.297  --
+       input registers at their pins, early input branch
+T2     placement density 0.85 to 0.70, Metal3 reserve 0.5 to 0.3      81.9%   77.1%   50,916     9.9%    +0.343  --
+T3     density 0.60                                                   86.7%   81.2%   56,022     10.5%   +0.238  --
+T4     T2 with each crossbar fenced between its counters              107.0%  93.3%   101,780    15.0%   -0.362  --
+T5     T2 with the engine's ring ports on its channel edge            76.3%   72.7%   39,109     8.4%    +0.020  --
+T6     T5 with the counters at the spine's edges                      77.1%   70.3%   28,257     7.8%    +0.311  --
+T7     T6, test ports to the east edge, ring hops unbuffered          79.1%   72.6%   33,683     8.8%    +0.281  127,117
+T8     T7, input registers in 12 columns 36 um apart                  75.3%   69.9%   21,694     7.2%    +0.011  10,755
+T9     T8 with TopMetal2 open to signals                              74.9%   69.2%   23,025     7.2%    +0.090  --
+T10    T8 with the ring ports at the east end of the spine edge       79.0%   73.8%   29,036     7.5%    +0.108  2,790
+T11    T10 on the engine laid out with those ports                    78.3%   72.4%   26,157     8.4%    +0.132  875
+=====  =============================================================  ======  ======  =========  ======  ======  ==========
+
+The router rests once a start leaves as many faults as the one before, so the last column is
+where it stopped, not a count after a fixed number of passes.
+
+What decided each step
+----------------------
+
+Sharing the composer and moving the counters out from under the crossbars took Metal3 from
+136.5% to 102%. The global route's congestion picture then showed most of what was left over
+the inner counters, where Metal1 to Metal4 are blocked, and at their pin edges. The spine is
+not short of area (its cells fill about 45% of it), so a lower density spread the crossbars
+away from the counters, and the top's global route keeps less of Metal3 in reserve than the
+engine's, because the spine runs short of horizontal tracks rather than of pin access (T2).
+
+Fencing each crossbar between its counters (T4) made things worse: the crossbar packed against
+the counters' edges, and the shared window buffers, which belong to neither fence, were left
+stretched between them. It was not kept.
+
+A flow analysis of the nets across the worst cut (x 1,000 um) found 243 ring wires there, on
+hops from each north partition to its mirror image and between the top and the ring. Putting
+the ring ports on the partition edge that faces the channel (T5) removed them from the spine,
+and putting the counters at the spine's edges, so that the free band beside each counter is
+one band, removed the vertical crossings over the counters (T6). The reset and test ports ran
+up the south channel beside the clock trunk and crossed the ring hop there, so they moved to the
+east edge, and the partition output buffers no longer pull a ring hop out of the channel (T7).
+
+The first detailed route (T7) stopped with 127,117 faults, half of them at the west end, where
+the input registers stood packed at their pins. Twelve columns 36 um apart took that end's
+overflow from 5,545 to 274 tracks (T8). TopMetal2 did not help (T9). In T8, 10,478 of the
+router's 15,238 faults at its last count lay in the channels: every ring wire to or from the
+spine had to run up a 25 um channel, 162 in each against about 114 vertical tracks. With the
+ring ports at the east end of the spine edge instead, 81 bit pairs stacked on Metal2 and Metal4
+in 38.9 um of the counter-free middle of the spine, no ring wire enters a channel (T10). On
+the engine laid out with those ports (T11) the router stopped at 875 faults, and the engine
+itself routed with none.
+
+What is left
+------------
+
+The global route still ends with about 26,000 gcell tracks of overflow, 8.4% of the die above
+100%, most of it around the west crossbar and the inner counters' west ends, where everything
+bound for the east half (window, pass-through, the west results and counts, the ring to the
+top) passes one band of about 180 um beside the counter. The spine track check plans 117% at
+its busiest cut against the 80% limit, while the placed layout counts 80%. The three
+well-founded changes that remain open are listed in ``signoff/pending``: more horizontal
+capacity beside the inner counters, the window's route to the east crossbar, and the crossbar
+cells that spill under the inner counters.
+
+The trial databases were not kept. The flow at the commit of this record rebuilds the last
+trial's layout.
