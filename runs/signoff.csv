@@ -1,20 +1,20 @@
 name,figure,value
-pcl_engine,bench_cycles,6413
-pcl_engine,bench_latency_cycles,48
+pcl_engine,bench_cycles,6416
+pcl_engine,bench_latency_cycles,49
 pcl_engine,bench_packet_mpps,32.51
-pcl_engine,cell_area_um2,431633
+pcl_engine,cell_area_um2,431216
 pcl_engine,core_area_um2,1.33398e+06
 pcl_engine,die_area_um2,1.36263e+06
 pcl_engine,excepted_endpoints,960
 pcl_engine,exceptions,3
-pcl_engine,hold_slack_ns,0.080973
+pcl_engine,hold_slack_ns,0.074776
 pcl_engine,multicycles,1
 pcl_engine,period_ns,7.69
-pcl_engine,power_mw,18.0209
-pcl_engine,setup_slack_ns,0.661386
+pcl_engine,power_mw,18.096
+pcl_engine,setup_slack_ns,0.593237
 pcl_engine,synth_cells,16641
 pcl_engine,timed_endpoints,33036
-pcl_engine,wire_length_um,1.80457e+06
+pcl_engine,wire_length_um,1.84686e+06
 stewartia_pcl,bench_cycles,6413
 stewartia_pcl,bench_latency_cycles,48
 stewartia_pcl,bench_packet_mpps,32.51
