@@ -76,12 +76,11 @@ failing on an abstract with a pin 5 um inside the west edge. After the next layo
 ``make views-stewartia_pcl`` writes the new abstract.
 
 The engine partition's abstract (``pcl_engine.lef``), delivered for timing and checking
-the block level by level, has pins on two edges. In the partition's own orientation its
-ring ports stand on the east edge, which faces the channel in all four copies, and every
-other port stands on the south edge on Metal4, with clk at the middle. The south edge faces
-the spine in every copy. Ring input bit i (Metal3) and ring output bit i (Metal5) share a
-height, from 10.08 um above the south edge at a pitch of 1.68 um, so the ring hops between
-the two north and between the two south partitions cross the channels straight.
+the block level by level, has all its pins on its south edge, which faces the spine in
+every copy, with clk at the middle. Its ports are on Metal4 except the ring ports, which
+stand at the east end of the edge: ring input bit i on Metal2 and ring output bit i on
+Metal4 at the same place, from 1,365.12 um at a pitch of 0.48 um, so that the ring hops
+between the partitions meet in the middle of the spine.
 ``make check-lef-pins`` checks this abstract too.
 
 Supply

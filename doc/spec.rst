@@ -398,22 +398,22 @@ channels.
 
     +---------------------------------+--+---------------------------------+
     |  SRAM  |    u_engine0  (R0)     |  |     u_engine1  (MY)    |  SRAM  |
-    | column |      ports south  ring |  | ring  ports south      | column |
+    | column |      ports south   ring|  |ring   ports south      | column |
     +---------------------------------+--+---------------------------------+
     | hdr                  [ ctr3 R0 ]    [ ctr2 MY ]                  res |
     | pt_in            xbar          config          xbar           pt_out |
     | hdr  [ ctr0 MX ]                                    [ctr1 R180] test |
     +---------------------------------+--+---------------------------------+
-    | column |      ports north  ring |  | ring  ports north      | column |
+    | column |      ports north   ring|  |ring   ports north      | column |
     |  SRAM  |    u_engine3  (MX)     |  |     u_engine2  (R180)  |  SRAM  |
     +---------------------------------+--+---------------------------------+
                                        clk
 
-The partition is drawn once with its ports on its south edge, its ring ports on
-its east edge and its SRAM column at its west edge. The placements below turn
-each port edge toward the spine and each ring edge toward the channel, and put
-the SRAM columns at the block's west and east edges, with the logic toward the
-centre.
+The partition is drawn once with its ports on its south edge, its ring ports at
+the east end of that edge, and its SRAM column at its west edge. The placements
+below turn each port edge toward the spine, so that the ring ports of all four
+copies meet in the counter-free middle of the spine, and put the SRAM columns at
+the block's west and east edges, with the logic toward the centre.
 
 ============  ===========  ===========
 Instance      Position     Orientation
@@ -510,15 +510,16 @@ east edge, where the spine has tracks to spare. In the south channel they would
 run up beside the clock trunk and cross the ring hop between the south
 partitions.
 
-The engine's ring ports stand on its east edge, which faces the channel in all
-four copies. Ring input bit i (Metal3) and ring output bit i (Metal5) share a
-height, the valid bits first, from 10.08 um above the port edge at a pitch of
-1.68 um. The hops between the two north partitions and between the two south
-partitions therefore cross the channel straight, the hop from u_engine1 to
-u_engine2 crosses the spine beside the channel, and no ring hop runs along the
-spine. The top puts a buffer at each partition output pin except the ring
-hops from partition to partition, which stay unbuffered, because a buffer
-placed in the spine would pull a hop out of the channel and back.
+The engine's ring ports stand at the east end of its south edge, which lies in
+the middle of the spine in all four copies. Ring input bit i (Metal2) and ring
+output bit i (Metal4) share a place, the valid bits first, from 1,365.12 um at a
+pitch of 0.48 um, so the 81 pairs take 38.9 um. The hops between the two north
+partitions and between the two south partitions meet across the middle of the
+spine, the hop from u_engine1 to u_engine2 runs straight across it, and no ring
+wire enters a channel or runs over a counter. On the channel edge, tried first,
+every ring wire to or from the spine had to run up a 25 um channel. The top puts
+a buffer at each partition output pin except the ring hops from partition to
+partition, which stay unbuffered.
 
 Layers
 ------
