@@ -391,8 +391,7 @@ The block is a rectangle 1.2 times as wide as it is tall. Two rows of two
 partitions sit above and below a horizontal spine that holds the top logic and
 the hit counters. A plain 25 um channel separates the west and east partitions
 of each row, which is the chip's die budget for channels. The ring hops between
-the two north partitions and between the two south partitions cross these
-channels.
+the partitions meet in the middle of the spine, beside the channels' mouths.
 
 ::
 
