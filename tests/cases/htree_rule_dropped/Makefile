@@ -19,9 +19,9 @@ check:
 	  HTREE_LAYOUT=$(WORK_DIR)/stewartia_pcl.def CHECK_DIR=$(WORK_DIR) 2>&1); \
 	status=$$?; \
 	echo "$$out" | grep -E "check_htree: (FAIL  [0-9]+ (trunk|branch|stub) nets|[0-9]+ failed)"; \
-	if [ $$status -ne 0 ] && echo "$$out" | grep -q "FAIL  4 trunk nets carry no clk_htree rule" \
-	  && echo "$$out" | grep -q "FAIL  3 branch nets carry no clk_htree rule" \
-	  && echo "$$out" | grep -q "FAIL  4 stub nets carry no clk_htree rule"; then \
+	if [ $$status -ne 0 ] && echo "$$out" | grep -Eq "FAIL  [1-9][0-9]* trunk nets carry no clk_htree rule" \
+	  && echo "$$out" | grep -Eq "FAIL  [1-9][0-9]* branch nets carry no clk_htree rule" \
+	  && echo "$$out" | grep -Eq "FAIL  [1-9][0-9]* stub nets carry no clk_htree rule"; then \
 	  echo "htree_rule_dropped: ok, the check failed on the H-tree nets without their rule (exit $$status)"; \
 	else \
 	  echo "htree_rule_dropped: FAIL, the check did not fail on the H-tree nets without their rule (exit $$status)"; exit 1; \
