@@ -64,6 +64,9 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export COUNTER_OUTER_X = 92.16
 export COUNTER_INNER_X = 945.12
 export COUNTER_EDGE_GAP = 5
+# Counter orientations, by engine: MX and R180 stand at the spine's south edge
+# with their pins to the north, R0 and MY at its north edge with their pins to the south
+export COUNTER_ORIENTS ?= 0 MX 3 R0 2 MY 1 R180
 # A counter's 25 um pin halo leaves room for the vertical tracks of its pin
 # edge, which were the worst gcells with 15 um
 export COUNTER_HALO = 25 5
@@ -109,6 +112,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/input_registers_release.tcl
 export INPUT_REGISTER_PORTS = hdr_* pt_in*
 export INPUT_REGISTER_COLUMNS = 12
 export INPUT_REGISTER_PITCH = 36
+# The byte-select clock gates stand at the middle of their crossbar's key pins,
+# 60 um above and below the spine's centre line, through global placement
+export CROSSBAR_GATE_OFFSET = 60
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/partition_buffers.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 

@@ -65,7 +65,7 @@ proc htree_blocked { x1 y1 x2 y2 } {
   return 0
 }
 
-# Cut a buffer's box out of the hard blockages that it stands in
+# Cut a buffer's box out of the hard and partial blockages that it stands in
 proc htree_carve { block box } {
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
   foreach blockage [$block getBlockages] {
@@ -74,6 +74,7 @@ proc htree_carve { block box } {
     if { [$blockage isSoft] || $x1 >= $right || $x2 <= $left || $y1 >= $top || $y2 <= $bottom } {
       continue
     }
+    set density [$blockage getMaxDensity]
     odb::dbBlockage_destroy $blockage
     set pieces [list \
       [list $left $bottom $right $y1] [list $left $y2 $right $top] \
@@ -82,7 +83,10 @@ proc htree_carve { block box } {
     foreach piece $pieces {
       lassign $piece px1 py1 px2 py2
       if { $px2 > $px1 && $py2 > $py1 } {
-        odb::dbBlockage_create $block $px1 $py1 $px2 $py2
+        set piece [odb::dbBlockage_create $block $px1 $py1 $px2 $py2]
+        if { $density > 0 } {
+          $piece setMaxDensity $density
+        }
       }
     }
   }
@@ -296,7 +300,7 @@ foreach inst [$block getInsts] {
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if { [$blockage isSoft] || ([$box xMin] < $centre_x && [$box xMax] > $centre_x) } {
+  if { [$blockage isSoft] || [$blockage getMaxDensity] > 0 || ([$box xMin] < $centre_x && [$box xMax] > $centre_x) } {
     continue
   }
   lappend ::htree_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

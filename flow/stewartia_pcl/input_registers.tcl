@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach blockage [$block getBlockages] {
-  if { ![$blockage isSoft] } {
+  if { ![$blockage isSoft] && [$blockage getMaxDensity] == 0 } {
     set box [$blockage getBBox]
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -139,3 +139,6 @@ foreach entry [lsort -integer -index 2 $registers] {
   }
 }
 puts "Input registers stand in [llength $registers] slots of $::env(INPUT_REGISTER_COLUMNS) columns beside their pins"
+
+# Hold the byte-select clock gates at their crossbars as well
+source $::env(PROJECT_ROOT)/flow/stewartia_pcl/crossbar_gates.tcl

@@ -145,11 +145,15 @@ set north_facing_y [expr {($spine_bottom + $edge_gap + $dbu / 100) / ($dbu / 100
 set south_facing_y [expr {($spine_top - $edge_gap - $counter_height) / ($dbu / 100) * ($dbu / 100)}]
 set west_outer [expr {[microns $::env(COUNTER_OUTER_X)] / $grid * $grid}]
 set west_inner [expr {[microns $::env(COUNTER_INNER_X)] / $grid * $grid}]
-set counter_places [dict create \
-  0 [list $west_outer MX] \
-  3 [list $west_inner R0] \
-  2 [list [expr {$die_width - $west_inner - $counter_width}] MY] \
-  1 [list [expr {$die_width - $west_outer - $counter_width}] R180]]
+set counter_x [dict create \
+  0 $west_outer \
+  3 $west_inner \
+  2 [expr {$die_width - $west_inner - $counter_width}] \
+  1 [expr {$die_width - $west_outer - $counter_width}]]
+set counter_places [dict create]
+foreach {index orient} $::env(COUNTER_ORIENTS) {
+  dict set counter_places $index [list [dict get $counter_x $index] $orient]
+}
 set pin_halo [microns $pin_halo]
 set side_halo [microns $side_halo]
 dict for {index place} $counter_places {
@@ -173,3 +177,4 @@ dict for {index place} $counter_places {
 # Keep the top's cells out of the channels between partitions
 odb::dbBlockage_create $block $channel_left 0 $channel_right $spine_bottom
 odb::dbBlockage_create $block $channel_left $spine_top $channel_right $die_height
+
