@@ -30,6 +30,13 @@ T8     T7, input registers in 12 columns 36 um apart                  75.3%   69
 T9     T8 with TopMetal2 open to signals                              74.9%   69.2%   23,025     7.2%    +0.090  --
 T10    T8 with the ring ports at the east end of the spine edge       79.0%   73.8%   29,036     7.5%    +0.108  2,790
 T11    T10 on the engine laid out with those ports                    78.3%   72.4%   26,157     8.4%    +0.132  875
+T12    T11 with the byte-select clock gates held at their crossbars   78.1%   72.0%   25,487     8.3%    +0.048  4,009
+T13    T12 with the band beside the west inner counter kept clear     84.8%   77.8%   47,741     9.4%    -0.782  --
+T14    T12 with all four counters at the spine's south edge           80.5%   72.7%   33,642     8.2%    +0.088  --
+T15    T12 with all four counters at the spine's north edge           80.3%   75.2%   33,569     8.6%    +0.180  --
+T16    T12 with the pass-through in the upper pin band                78.4%   72.1%   26,286     8.3%    +0.152  --
+T17    T12 with the byte-select registers held beside their gates     90.9%   81.8%   61,162     10.5%   -0.177  --
+T18    T11 with the strip's cells padded by a site at each side       78.4%   72.1%   27,116     8.6%    +0.135  --
 =====  =============================================================  ======  ======  =========  ======  ======  ==========
 
 The router rests once a start leaves as many faults as the one before, so the last column is
@@ -78,6 +85,35 @@ its busiest cut against the 80% limit, while the placed layout counts 80%. The t
 well-founded changes that remain open are listed in ``signoff/pending``: more horizontal
 capacity beside the inner counters, the window's route to the east crossbar, and the crossbar
 cells that spill under the inner counters.
+
+After T11
+---------
+
+The router's faults in the CI run of T11's flow (833 after eight passes) lie in one strip, x 850
+to 950 um, between the west crossbar and the west inner counter, on every layer from Metal2 to
+Metal5. The global route's overflow is spread at one to three tracks a gcell over the band
+beside that counter (x 820 to 1,400 um, y 970 to 1,150 um). Counting the route guides across
+x 1,100 um, the band's Metal3 carries about 500 wires on its 514 tracks, while Metal5 over the
+counter carries 250 of about 350. The east half has no overflow.
+
+The placed layout showed all 364 byte-select registers of both crossbars, with their decode
+logic, in that band, between the configuration master and the crossbars. Holding their clock
+gates at the crossbars (T12) did not move them, because their decode and the multiplexers
+that it drives follow them, and the east crossbar's multiplexers stand there by choice: they
+take the 320-bit window from the west and send 104 key bits east, so the placer keeps them
+near the window. Holding the registers themselves beside their gates (T17) sent the window
+east instead and more than doubled the overflow. Clearing the band of cells (T13) moved the
+counter's own registers away from its pins and lost 0.8 ns. Putting every counter on one edge
+of the spine (T14, T15), so that the free band does not change sides, and moving the
+pass-through to the upper pin band over the counters' Metal5 (T16) changed little or made it
+worse. T12, with 2.6% less overflow than T11, went on to a full route as run R5, where the router rested at 4,009 faults, most of them in the same strip: the gated clocks from the held gates now crossed it to the registers in the band. T12 was taken back.
+
+The overflow beside the west inner counter is therefore set by the netlist: the window, the
+pass-through, the west results and the east crossbar's keys all cross the one band, and the
+die, the partitions and the pin sides are fixed. T18 keeps T11 and pads the cells of the strip
+by one site a side at detailed placement, which takes the strip from 67% to 65% of its area
+and leaves the global route as it was (27,116 tracks over, 8.6% of the die, slack +0.135 ns).
+Run R6 routes it to its end.
 
 The trial databases were not kept. The flow at the commit of this record rebuilds the last
 trial's layout.

@@ -112,11 +112,12 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/input_registers_release.tcl
 export INPUT_REGISTER_PORTS = hdr_* pt_in*
 export INPUT_REGISTER_COLUMNS = 12
 export INPUT_REGISTER_PITCH = 36
-# The byte-select clock gates stand at the middle of their crossbar's key pins,
-# 60 um above and below the spine's centre line, through global placement
-export CROSSBAR_GATE_OFFSET = 60
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/partition_buffers.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+# Cells between the west crossbar and the west inner counter are padded by one
+# site a side at detailed placement, where the router's faults gathered
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place_pre.tcl
+export PAD_STRIP = 850 950 1
 
 # Clock tree
 # The H-tree script builds the trunk, branches and stubs to the four partition

@@ -139,6 +139,3 @@ foreach entry [lsort -integer -index 2 $registers] {
   }
 }
 puts "Input registers stand in [llength $registers] slots of $::env(INPUT_REGISTER_COLUMNS) columns beside their pins"
-
-# Hold the byte-select clock gates at their crossbars as well
-source $::env(PROJECT_ROOT)/flow/stewartia_pcl/crossbar_gates.tcl

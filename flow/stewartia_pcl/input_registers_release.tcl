@@ -9,4 +9,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr released
   }
 }
-puts "Released $released input registers and crossbar gates for legalization"
+puts "Released $released input registers for legalization"
