@@ -24,7 +24,8 @@ R2   stewartia_pcl  GDS, sign-off        -1.202     -30.44    +0.474     15.4% d
 R3   stewartia_pcl  GDS, sign-off        -2.660     -62.33    +0.473     17.4% die  581,824  6,638,004 die  top_routing.rst
 T11  stewartia_pcl  detailed route       +0.132 gr  --        --         8.4% die   875      6,638,004 die  top_spine_replan.rst
 R4   pcl_engine     GDS, sign-off PASS   +0.593     0         +0.075     --         0        1,362,626 die  engine_sram_hold.rst
-R4   stewartia_pcl  detailed route       --         --        --         8.4% die   1,017+   6,638,004 die  top_spine_replan.rst
+R4   stewartia_pcl  detailed route       --         --        --         8.4% die   875+     6,638,004 die  top_spine_replan.rst
+R5   stewartia_pcl  detailed route       +0.048 gr  --        --         8.3% die   4,009    6,638,004 die  top_spine_replan.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
@@ -48,5 +49,9 @@ since. Its other failures are listed in ``signoff/pending``.
 Trial T11 is the last of the trials in ``top_spine_replan.rst``, after the key composer was
 shared over two cycles; its slack is the flow's at global route. Run R4 is the first full pass
 on that plan. Its engine sign-off says SIGNOFF PASS with every check (excerpt in
-``signoff_r4_pcl_engine.txt``). Its top was still in detailed routing when this record was
-written, with 1,017 faults at pass 14, so no sign-off ran on it.
+``signoff_r4_pcl_engine.txt``). Its top's detailed route fell to 875 faults in its first start
+and was stopped in its second (about 1,740 faults, after antenna repair), so no sign-off ran
+on it.
+
+Run R5 is trial T12 routed to its end: the router rested at 4,009 faults after two starts,
+against T11's 875, so T12 was taken back.
