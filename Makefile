@@ -185,6 +185,12 @@ report-stewartia_pcl:
 
 place: place-pcl_engine place-stewartia_pcl
 
+# Build the top's H-tree alone on its placed database, into 4_0_htree.odb
+.PHONY: htree
+htree:
+	@test -f $(TOP_RESULTS)/3_place.odb || { echo "htree: the top is not placed, run make place-stewartia_pcl"; exit 1; }
+	$(TOP_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/htree_alone.tcl RUN_LOG_NAME_STEM=htree
+
 # Hold the placed engine to its floorplan targets
 check-floorplan:
 	$(ENGINE_MAKE) run OPENROAD_EXE=openroad RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

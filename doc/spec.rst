@@ -715,6 +715,15 @@ tree and the input tree below their branches, so that the tree builder balances
 the registers behind the gates against the others. It leaves the flow's own
 tree-builder call nothing to build.
 
+The flow runs the script as the hook ahead of its tree step. To run it on its
+own, place the top (``make place-stewartia_pcl``) and run ``make htree``. It
+reads the placed database (``3_place.odb`` with its SDC), the libraries of the
+slow and fast corners and the settings of the top's flow configuration
+(``ENGINE_CLOCK_INSERTION``, ``HTREE_INPUT_ADVANCE`` and the tree builder's
+cluster settings), and writes the database with every tree built to
+``4_0_htree.odb`` beside it. Its log ends with the tap, register and memory
+arrivals that the tree step reports.
+
 Power
 =====
 
