@@ -26,6 +26,7 @@ T11  stewartia_pcl  detailed route       +0.132 gr  --        --         8.4% di
 R4   pcl_engine     GDS, sign-off PASS   +0.593     0         +0.075     --         0        1,362,626 die  engine_sram_hold.rst
 R4   stewartia_pcl  detailed route       --         --        --         8.4% die   875+     6,638,004 die  top_spine_replan.rst
 R5   stewartia_pcl  detailed route       +0.048 gr  --        --         8.3% die   4,009    6,638,004 die  top_spine_replan.rst
+R6   stewartia_pcl  detailed route       +0.135 gr  --        --         8.6% die   3,840    6,638,004 die  top_spine_replan.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
@@ -54,4 +55,5 @@ and was stopped in its second (about 1,740 faults, after antenna repair), so no 
 on it.
 
 Run R5 is trial T12 routed to its end: the router rested at 4,009 faults after two starts,
-against T11's 875, so T12 was taken back.
+against T11's 875, so T12 was taken back. Run R6 is trial T18, which rested at 3,840 after its
+first start and was stopped, and was taken back as well.

@@ -36,7 +36,7 @@ T14    T12 with all four counters at the spine's south edge           80.5%   72
 T15    T12 with all four counters at the spine's north edge           80.3%   75.2%   33,569     8.6%    +0.180  --
 T16    T12 with the pass-through in the upper pin band                78.4%   72.1%   26,286     8.3%    +0.152  --
 T17    T12 with the byte-select registers held beside their gates     90.9%   81.8%   61,162     10.5%   -0.177  --
-T18    T11 with the strip's cells padded by a site at each side       78.4%   72.1%   27,116     8.6%    +0.135  --
+T18    T11 with the strip's cells padded by a site at each side       78.4%   72.1%   27,116     8.6%    +0.135  3,840
 =====  =============================================================  ======  ======  =========  ======  ======  ==========
 
 The router rests once a start leaves as many faults as the one before, so the last column is
@@ -113,7 +113,13 @@ pass-through, the west results and the east crossbar's keys all cross the one ba
 die, the partitions and the pin sides are fixed. T18 keeps T11 and pads the cells of the strip
 by one site a side at detailed placement, which takes the strip from 67% to 65% of its area
 and leaves the global route as it was (27,116 tracks over, 8.6% of the die, slack +0.135 ns).
-Run R6 routes it to its end.
+Run R6 routed it to its end, and the router rested at 3,840 faults after its first start, so
+T18 was taken back too. The router's count at the end of a start moves by a factor of four
+between layouts whose global routes differ by a few percent (875 for T11, 4,009 for T12, 3,840
+for T18, all on 8 threads), so a change is judged by the detailed route, not by the global one.
+
+The flow at the commit of this record is T11's again. Its layout in the CI run of commit
+``25bc138`` (4 threads, eight passes a start) ended with 833 router faults.
 
 The trial databases were not kept. The flow at the commit of this record rebuilds the last
 trial's layout.

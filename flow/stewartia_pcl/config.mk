@@ -114,10 +114,6 @@ export INPUT_REGISTER_COLUMNS = 12
 export INPUT_REGISTER_PITCH = 36
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/partition_buffers.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
-# Cells between the west crossbar and the west inner counter are padded by one
-# site a side at detailed placement, where the router's faults gathered
-export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place_pre.tcl
-export PAD_STRIP = 850 950 1
 
 # Clock tree
 # The H-tree script builds the trunk, branches and stubs to the four partition
