@@ -25,6 +25,7 @@ R3   stewartia_pcl  GDS, sign-off        -2.660     -62.33    +0.473     17.4% d
 T11  stewartia_pcl  detailed route       +0.132 gr  --        --         8.4% die   875      6,638,004 die  top_spine_replan.rst
 R4   pcl_engine     GDS, sign-off PASS   +0.593     0         +0.075     --         0        1,362,626 die  engine_sram_hold.rst
 R4   stewartia_pcl  detailed route       --         --        --         8.4% die   875+     6,638,004 die  top_spine_replan.rst
+C1   stewartia_pcl  detailed route, CI   -1.294 fl  -20.68    0.000 fl   8.4% die   833      6,638,004 die  top_spine_replan.rst
 R5   stewartia_pcl  detailed route       +0.048 gr  --        --         8.3% die   4,009    6,638,004 die  top_spine_replan.rst
 R6   stewartia_pcl  detailed route       +0.135 gr  --        --         8.6% die   3,840    6,638,004 die  top_spine_replan.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
@@ -57,3 +58,8 @@ on it.
 Run R5 is trial T12 routed to its end: the router rested at 4,009 faults after two starts,
 against T11's 875, so T12 was taken back. Run R6 is trial T18, which rested at 3,840 after its
 first start and was stopped, and was taken back as well.
+
+C1 is the CI run of commit ``25bc138`` (T11's flow on 4 threads, with eight detailed-route passes
+a start, as CI runs it). Its slack and hold are flat timing on the shorted layout (fl), func at
+slow for setup and the worst corner for hold. Its own checks are summed up in
+``signoff/pending``. No sign-off ran on it.
