@@ -541,8 +541,10 @@ The upper clock tree of the top, the H-tree's trunk and branches, is held to
 Metal5 and TopMetal1 by the router's clock layer range. The trunk and the stubs
 to the partition clk pins run upright on TopMetal1 and the branches run along
 the spine on Metal5. Every H-tree net, the nets of its delay chains included,
-is routed at double width and double spacing. The routed H-tree is checked
-against these layers and this rule (``make check-htree``).
+is routed at double width and double spacing on Metal1 to Metal5, and at
+TopMetal1's own width and spacing (1.64 um), which is already four times the
+doubled Metal5 wire. The routed H-tree is checked against these layers and this
+rule (``make check-htree``).
 
 Global routing holds back 0.65 of the Metal2 capacity for pin access at both
 levels, and 0.15 of each layer from Metal4 up. It holds back 0.5 of Metal3 in
@@ -705,7 +707,7 @@ sg13g2_buf_2 delay buffers ahead of each branch balances the registers to a tap
 arrival plus the engine's insertion (``ENGINE_CLOCK_INSERTION``, 2.1 ns), the
 input registers to 0.25 ns less (``HTREE_INPUT_ADVANCE``), and the counters to
 0.3 ns ahead of the registers on their data pins. The nets of the delay chains
-take the H-tree's double-width rule like the rest of the tree. The script finds
+take the H-tree's rule like the rest of the tree. The script finds
 the input registers by query, as the registers whose D pin a header or
 pass-through port reaches through at most three cells (the port buffers and
 the hold multiplexer).

@@ -129,7 +129,9 @@ proc region { x1 y1 x2 y2 } {
   return outside
 }
 
-# Check the clock rule against the layers' own width and spacing
+# Check the clock rule against the layers' own width and spacing. The thick top
+# layers keep their own, which is already 1.64 um on TopMetal1.
+set thick_layers {TopMetal1 TopMetal2}
 set routing_layers {}
 foreach layer [$tech getLayers] {
   if { [$layer getType] eq "ROUTING" } {
@@ -151,15 +153,16 @@ if { $rule eq "NULL" } {
     }
     dict set rule_width [$layer getName] [$layer_rule getWidth]
     dict set rule_spacing [$layer getName] [$layer_rule getSpacing]
-    if { [$layer_rule getWidth] != 2 * [$layer getWidth] || [$layer_rule getSpacing] != 2 * [$layer getSpacing] } {
+    set factor [expr { [$layer getName] in $thick_layers ? 1 : 2 }]
+    if { [$layer_rule getWidth] != $factor * [$layer getWidth] || [$layer_rule getSpacing] != $factor * [$layer getSpacing] } {
       lappend wrong "[$layer getName] [$layer_rule getWidth]/[$layer_rule getSpacing] against\
-        [$layer getWidth]/[$layer getSpacing]"
+        [$layer getWidth]/[$layer getSpacing] times $factor"
     }
   }
   if { [llength $wrong] } {
-    fail "rule $rule_name is not double width and spacing: [join $wrong {, }]"
+    fail "rule $rule_name is not double width and spacing on the thin layers and the layers' own on [join $thick_layers { and }]: [join $wrong {, }]"
   } else {
-    pass "rule $rule_name doubles width and spacing on [llength $routing_layers] routing layers"
+    pass "rule $rule_name doubles width and spacing on [expr {[llength $routing_layers] - [llength $thick_layers]}] thin layers and keeps the own on [join $thick_layers { and }]"
   }
 }
 

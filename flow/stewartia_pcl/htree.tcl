@@ -467,9 +467,12 @@ foreach iterm [lsort -command {apply {{a b} {expr {[[$a getInst] getName] < [[$b
   incr index
 }
 
-# Route the H-tree at double width and spacing
+# Route the H-tree at double width and spacing on the thin layers. TopMetal1
+# keeps its own 1.64 um, because at 3.28 um the global router found no room for
+# the rule there and ran the branch risers on Metal4.
 if { [[ord::get_db_block] findNonDefaultRule clk_htree] eq "NULL" } {
-  create_ndr -name clk_htree -width *2 -spacing *2
+  create_ndr -name clk_htree -width {Metal1:Metal5 *2 TopMetal1:TopMetal2 *1} \
+    -spacing {Metal1:Metal5 *2 TopMetal1:TopMetal2 *1}
 }
 foreach net [$block getNets] {
   if { [string match "clk_htree_*" [$net getName]] } {
