@@ -102,6 +102,13 @@ and no bench case can observe them at the top's ports.
   minutes with the registers that no reset sets left free to take any value after the reset.
   A proof would need that property of the engines, carried across the ring and 45 pipeline
   stages, and the check finds no relation between the registers of the two sides that gives it.
+  In a later function run on the same RTL and bench (15 of 15 bench runs, mutants 956 s), the
+  sign-off check's own search for a telling sequence reported one at frame 65, with every
+  input free (scan_en, test_mode and the reset length among them). Its trace was not kept, so
+  whether that sequence keeps to the interface is not known. Reading the RTL, every path by
+  which an engine could return data outside its own read was followed without finding one,
+  but this survivor stays open until the trace is read. The bench already has the twelve runs
+  that the sign-off command allows, so a test for it must join an existing run's list.
 * Top, bit 7 of a hit counter's address register inverted: every access to that counter bank
   goes through the same inversion, so it only permutes the words of an SRAM that has no reset
   and no other port.
