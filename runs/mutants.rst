@@ -105,9 +105,9 @@ and no bench case can observe them at the top's ports.
   In a later function run on the same RTL and bench (15 of 15 bench runs, mutants 956 s), the
   sign-off check's own search for a telling sequence reported one at frame 65, with every
   input free (scan_en, test_mode and the reset length among them). Its trace was not kept, so
-  whether that sequence keeps to the interface is not known. Reading the RTL, every path by
-  which an engine could return data outside its own read was followed without finding one,
-  but this survivor stays open until the trace is read. The bench already has the twelve runs
+  whether that sequence keeps to the interface is not known. A reading of the RTL found no way
+  for an engine to return data outside its own read, but this survivor stays open until the
+  trace is read. The bench already has the twelve runs
   that the sign-off command allows, so a test for it must join an existing run's list.
 * Top, bit 7 of a hit counter's address register inverted: every access to that counter bank
   goes through the same inversion, so it only permutes the words of an SRAM that has no reset
