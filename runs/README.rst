@@ -28,6 +28,7 @@ R4   stewartia_pcl  detailed route       --         --        --         8.4% di
 C1   stewartia_pcl  detailed route, CI   -1.294 fl  -20.68    0.000 fl   8.4% die   833      6,638,004 die  top_spine_replan.rst
 R5   stewartia_pcl  detailed route       +0.048 gr  --        --         8.3% die   4,009    6,638,004 die  top_spine_replan.rst
 R6   stewartia_pcl  detailed route       +0.135 gr  --        --         8.6% die   3,840    6,638,004 die  top_spine_replan.rst
+R7   stewartia_pcl  GDS, own checks      -0.837 fl  -27.98    -0.001 fl  8.5% die   3,125    6,638,004 die  top_spine_replan.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
@@ -62,4 +63,10 @@ first start and was stopped, and was taken back as well.
 C1 is the CI run of commit ``25bc138`` (T11's flow on 4 threads, with eight detailed-route passes
 a start, as CI runs it). Its slack and hold are flat timing on the shorted layout (fl), func at
 slow for setup and the worst corner for hold. Its own checks are summed up in
+``signoff/pending``. No sign-off ran on it.
+
+Run R7 is T11's flow with TopMetal1 at its own width in the H-tree's rule (commit ``6a8d136``),
+laid out to GDS on 8 threads with the full detailed route. The router rested at 3,125 faults.
+Its slack and hold are flat timing on the shorted layout, func at slow for setup and at fast
+for hold (1 ps short, on a pass-through scan input). Its own checks are summed up in
 ``signoff/pending``. No sign-off ran on it.

@@ -118,8 +118,15 @@ T18 was taken back too. The router's count at the end of a start moves by a fact
 between layouts whose global routes differ by a few percent (875 for T11, 4,009 for T12, 3,840
 for T18, all on 8 threads), so a change is judged by the detailed route, not by the global one.
 
-The flow at the commit of this record is T11's again. Its layout in the CI run of commit
-``25bc138`` (4 threads, eight passes a start) ended with 833 router faults.
+The flow went back to T11's. Its layout in the CI run of commit ``25bc138`` (run C1, 4 threads,
+eight passes a start) ended with 833 router faults. C1's routed H-tree check found the trunk
+and the risers of the west and east branches on Metal4, not TopMetal1. A global route of C1's
+database showed the cause for the risers: the H-tree's rule doubled TopMetal1 to 3.28 um width
+and spacing, and the router gave such wires no room there. With TopMetal1 at its own 1.64 um
+in the rule the risers took TopMetal1 in that probe and in run R7, which is T11 with that rule.
+The trunk stays on Metal4, because the grid's TopMetal1 straps in the south channel (VDD at x
+1,411.1 um, VSS at 1,420.8 um) leave it no track; with them taken out in a probe the trunk was
+still partly on Metal4, so that fix is not made. R7's router rested at 3,125 faults.
 
 The trial databases were not kept. The flow at the commit of this record rebuilds the last
 trial's layout.
