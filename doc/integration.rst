@@ -10,10 +10,11 @@ south edges. This guide gives what you need for that. The ports and their behavi
 described in the interface description, and the timing, clock and supply budgets in the
 budgets guide (STEWARTIA-PCL budgets).
 
-The figures come from the last layout of the top, run R3, and of the engine, run R1. The
-top has been floorplanned again since R3, with new pin bands, so its pin positions and
-figures will change with its next layout. Take the new ones from the make targets named
-with each table.
+The clock figures come from the last layout of the top, run R7, and the engine's from run
+R4. R7's top still has router faults, so its figures rest on a layout with shorts. Figures
+marked R3 come from the top's first layout, before the spine was planned again, and are kept
+where no later sign-off run has replaced them. Take new ones from the make targets named with
+each table.
 
 Outline
 =======
@@ -55,7 +56,7 @@ east   980.20 to 1,106.51        rst_n, scan_en, test_mode, scan_in[11:0],    27
 east   1,107.51 to 1,234.83      pt_out[263:0]                                264
 east   1,235.83 to 1,362.14      res_valid, res_type[1:0], res_tag[7:0],      75
                                  res_action[63:0]
-south  x 1,416.00 (R3)           clk, on Metal4                               1
+south  x 1,416.96 (R7)           clk, on Metal4                               1
 =====  ========================  ===========================================  =====
 
 That is 595 pins on the west edge, 366 on the east edge and clk alone on the south edge.
@@ -66,8 +67,8 @@ the results in one group. The pass-through runs straight across the spine, with 
 pt_out in the same band and bit order. The reset and test pins share the east edge with
 the results, below the pass-through.
 
-The exact position and layer of each pin come from the block's abstract. R3's positions
-no longer apply, and the next layout of the top gives the new ones.
+The exact position and layer of each pin come from the block's abstract. On R7's abstract
+``make check-lef-pins`` found all 962 signal pins on the die edge, on their side and layer.
 
 ``make check-lef-pins`` reads the abstract and fails if any pin lies off the die edge or
 differs in layer or side from the routed layout. It prints the pins by side and layer, and
@@ -129,20 +130,19 @@ the budgets apply as they stand, and any difference adds to or takes from them. 
 your tree to the figures below, or take them from the block's Liberty views, which give
 its clock tree paths at each corner.
 
-======================================  ===========  ===========  ===========
-Clock figure (run R3)                   slow         typ          fast
-======================================  ===========  ===========  ===========
-mean arrival at the registers           3.192 ns     2.003 ns     1.349 ns
-earliest sink, a clock-gate pin         2.463 ns                  1.073 ns
-latest sink                             3.578 ns                  1.549 ns
-tap arrivals                            1.009 to                  0.443 to
-                                        1.022 ns                  0.454 ns
-======================================  ===========  ===========  ===========
+======================================  ===========  ===========
+Clock figure (run R7)                   slow         fast
+======================================  ===========  ===========
+mean arrival at the top's registers     3.346 ns     1.422 ns
+mean arrival at the input registers     2.979 ns     1.275 ns
+earliest sink, a clock-gate pin         2.095 ns     0.914 ns
+latest sink                             3.608 ns     1.526 ns
+tap arrivals                            1.178 to     0.513 to
+                                        1.181 ns     0.515 ns
+======================================  ===========  ===========
 
-The mean arrival comes from the sign-off report of R3 (``make signoff-stewartia_pcl``), the
-other figures from ``make clock-report``. In R3 every register of the top hung on one
-branch, and the input branch comes with the next layout. The clock report of the next run
-gives the new figures, and ``make tap-report`` writes them as a table.
+The figures come from ``make clock-report`` and ``make tap-report``, which writes them as a
+table with the pins that set them. The typical corner is not timed flat.
 
 Reset
 =====
@@ -272,31 +272,29 @@ figure.
 ==================================  =====================================================  ==============================
 Item                                Figure                                                 Next figure from
 ==================================  =====================================================  ==============================
-spine congestion                    Metal3 at 136.5% and Metal5 at 88.6% at global         ``make check-spine-tracks``,
-                                    route, 17.4% of the die over capacity (R3)             ``make layout-stewartia_pcl``
-detailed route                      581,824 router faults after one pass (R3)              ``make layout-stewartia_pcl``
+spine congestion                    27,312 gcell tracks over at global route, 8.5% of the  ``make check-spine-tracks``,
+                                    die over capacity (R7)                                 ``make layout-stewartia_pcl``
+detailed route                      3,125 router faults where the router rested (R7)       ``make layout-stewartia_pcl``
 DRC                                 14 of 17 rules fail, 29,237 at M2.b (R3)               ``make signoff-stewartia_pcl``
 LVS                                 74 shorts (R3)                                         ``make signoff-stewartia_pcl``
 antenna                             u_issue.key_data[321], ratio 356 against 200 (R3)      ``make signoff-stewartia_pcl``
 slew and load                       up to 5.2 ns and 1,636 fF (R3)                         ``make signoff-stewartia_pcl``
 setup at sign-off                   -2.66 ns slow and -0.18 ns typical, 98 endpoints,      ``make signoff-stewartia_pcl``
                                     TNS -62.3 ns (R3)
-flat timing                         setup -0.71 ns slow, hold -0.026 ns (R3)               ``make flat-timing``
-clock skew                          1.12 ns slow against 0.6 ns, over flip-flops and       ``make clock-report``
-                                    clock gates (R3). Gate pins are no longer skew
-                                    endpoints, and the report now measures register
-                                    clock pins only.
-SRAM clock advance                  13 of 24 outside 0.2 to 0.4 ns at slow, 24 at fast     ``make clock-report``
-                                    (R3). The advance is now a design figure, flagged
-                                    at slow and not judged.
-hold buffers of the top             2.035% of its cell area against under 2% (R3)          ``make check-hold-buffers``
+flat timing                         setup -0.837 ns slow, hold -0.001 ns fast (R7)         ``make flat-timing``
+clock skew                          0.640 ns slow over register clock pins against         ``make clock-report``
+                                    0.6 ns, of which the early input registers lead by
+                                    0.174 ns on the mean (R7)
+SRAM clock advance                  2 of 24 outside 0.2 to 0.4 ns at slow (R7), a design   ``make clock-report``
+                                    figure, flagged and not judged
+hold buffers of the top             2.325% of its cell area against under 2% (R7)          ``make check-hold-buffers``
+H-tree layers                       the trunk in the south channel runs on Metal4, not     ``make check-htree``
+                                    TopMetal1 (R7)
 static IR drop                      VSS 2.27% (27.2 mV) against 1.5% (R3)                  ``make signoff-stewartia_pcl``
 gate-level simulation               the trie stage's schedule assertion fires from a       ``make signoff-stewartia_pcl``
                                     random power-up state before the first reset (R3)
 shapes past the outline             abstract obstruction 0.63 um below the south edge      ``make check-lef-pins``
                                     (R3)
-top waits for the engine            the engine's sign-off failed only on its mutant        ``make signoff-pcl_engine``
-                                    score (R1), which the testbench now meets
 ==================================  =====================================================  ==============================
 
 The route, DRC, LVS, antenna, electrical, setup and IR items all follow from the spine's
