@@ -10,9 +10,9 @@ for each level. Flat timing over both levels then shows whether the shares add u
 
 When you change a budget, change it at both levels and check it again with flat timing.
 Each figure below names the run that gave it, as listed in the run table (Runs). Run R1
-is the engine's layout and R3 the top's latest. The top is being floorplanned and
-routed again, so its figures will change. The last section names the make target that
-gives each new figure.
+is the engine's first layout and R4 its signed-off one. R3 is the top's first layout and R7
+its latest, which still has router faults, so R7's figures rest on a layout with shorts.
+The last section names the make target that gives each new figure.
 
 Top ports
 =========
@@ -130,11 +130,11 @@ engine's insertion. Paths between the levels therefore see matched clocks.
 ======================================  =====================  ==============================
 Quantity                                Budget                 Reached
 ======================================  =====================  ==============================
-tap spread over the four clk pins       120 ps                 13 ps slow, 11 ps fast (R3)
-tap arrival, clk pin to partition pin   set by the H-tree      1.009 to 1.022 ns slow (R3)
+tap spread over the four clk pins       120 ps                 3 ps slow, 2 ps fast (R7)
+tap arrival, clk pin to partition pin   set by the H-tree      1.178 to 1.181 ns slow (R7)
 engine insertion, its pin to registers  2.1 ns                 2.265 ns mean, slow (R1)
-insertion, clk pin to any sink          at most 5.1 ns         3.578 ns slow, 1.549 ns fast (R3)
-skew over register clock pins, flat     0.6 ns                 0.353 ns slow, 0.164 ns fast (R3)
+insertion, clk pin to any sink          at most 5.1 ns         3.608 ns slow, 1.526 ns fast (R7)
+skew over register clock pins, flat     0.6 ns                 0.640 ns slow, 0.255 ns fast (R7)
 SRAM clock advance, a design figure     0.3 ns +/- 0.1 ns      11 of 24 in the window at slow,
                                                                none at fast (R3)
 ======================================  =====================  ==============================
@@ -157,9 +157,12 @@ of which the tap spread               0.12 ns     0.013 ns / 0.011 ns
 
 The engine's tree builder holds its register skew to 0.25 ns (90 ps at its build in R1).
 The reached column counts clock-gate pins, as the first plan did. A gate's own pin is no
-skew endpoint, since the clock-gating checks time its enable; over register clock pins alone
-the flat skew on R3 is 0.353 ns slow and 0.164 ns fast (``make clock-report``). The SRAM clock
-pins are kept out of the skew set and their advance is reported as a design figure.
+skew endpoint, since the clock-gating checks time its enable. Over register clock pins alone
+the flat skew on R7 is 0.640 ns slow and 0.255 ns fast (``make clock-report``). It counts the
+early input registers, which lead the others by 0.174 ns on the mean at slow by design;
+without them the spread is 0.576 ns. Each engine's registers spread by 0.246 ns at slow in R7.
+The SRAM clock pins are kept out of the skew set and their advance is reported as a design
+figure.
 
 SRAM hold
 =========
@@ -196,8 +199,8 @@ The stage-1 bank's clock leads its registers by 0.120 ns at slow and 0.076 ns at
 R3, not 0.3 ns, which raises its need at fast to 0.45 - 0.076 + 0.05 = 0.42 ns.
 
 The specification's limit for hold buffers is under 2% of the cell area of each level and
-of the flat block. They take 0.89% of the engine's (R1), 2.035% of the top's (9,700 um2, R3) and 1.14% of the flat
-block's (R3). Most of the top's sit on the header inputs, whose minimum input delay is 0 ns.
+of the flat block. They take 0.723% of the engine's (R4), 2.325% of the top's (9,575 um2, R7) and 1.032% of the
+flat block's (R7). Most of the top's sit on the header inputs, whose minimum input delay is 0 ns.
 
 Static IR drop
 ==============
@@ -246,8 +249,8 @@ block from 4 x 16,641 + 26,627 = 93,191 synthesized cells to 122,949 placed.
 Figures of the next run
 =======================
 
-The top's figures come from R3. Once the top is floorplanned and routed again, take the new
-figures from these targets and update the tables above.
+The top's clock and hold-buffer figures come from R7, the others from R3. Once the top routes
+clean, take the new figures from these targets and update the tables above.
 
 =================================================  ================================
 Figures                                            Make target
