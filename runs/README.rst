@@ -29,6 +29,7 @@ C1   stewartia_pcl  detailed route, CI   -1.294 fl  -20.68    0.000 fl   8.4% di
 R5   stewartia_pcl  detailed route       +0.048 gr  --        --         8.3% die   4,009    6,638,004 die  top_spine_replan.rst
 R6   stewartia_pcl  detailed route       +0.135 gr  --        --         8.6% die   3,840    6,638,004 die  top_spine_replan.rst
 R7   stewartia_pcl  GDS, own checks      -0.837 fl  -27.98    -0.001 fl  8.5% die   3,125    6,638,004 die  top_spine_replan.rst
+C2   stewartia_pcl  detailed route, CI   -1.015 fl  -36.84    0.000 fl   8.5% die   1,703    6,638,004 die  top_spine_replan.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
@@ -70,3 +71,9 @@ laid out to GDS on 8 threads with the full detailed route. The router rested at 
 Its slack and hold are flat timing on the shorted layout, func at slow for setup and at fast
 for hold (1 ps short, on a pass-through scan input). Its own checks are summed up in
 ``signoff/pending``. No sign-off ran on it.
+
+C2 is a CI run of commit ``651ae33``, R7's flow, on 4 threads with eight passes a start, as CI
+runs it: the router left 1,703 faults. Its flat skew over register clock pins is 0.639 ns at
+slow and the top's hold buffers are 2.325% of its cell area. It gives the figures that a
+landing of this flow reproduces, since the flow repeats exactly at a fixed thread count (a
+CI run of ``b5bed20`` gave C1's 833 faults and slacks again).
