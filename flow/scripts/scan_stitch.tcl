@@ -128,6 +128,26 @@ proc serpentine { insts direction } {
   return $ordered
 }
 
+# Order one set of flops by columns from west to east, north in one column and
+# south in the next. Each link then stays in its column or steps to the next one,
+# so a chain crosses any upright cut of the layout at most once, where rows cross
+# every cut within a chain's reach once a row.
+proc columns { insts } {
+  set strip [expr { round(15.12 * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set column [expr { $x / $strip }]
+    set along [expr { $column % 2 == 0 ? $y : -$y }]
+    lappend keyed [list $column $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
 proc x_sorted { insts } {
   set keyed {}
   foreach inst $insts {
@@ -140,14 +160,24 @@ proc x_sorted { insts } {
   return $sorted
 }
 
+# Order within a chain by rows (SCAN_ORDER = rows, the default) or by columns
+set ::scan_order [expr { [info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "rows" }]
+if { $::scan_order ni {rows columns} } {
+  error "SCAN_ORDER is $::scan_order, not rows or columns"
+}
+
 # Split the flops into equal chains by x, west first
 set sorted [x_sorted $flops]
 set chain_size [expr { ([llength $sorted] + $::scan_chain_count - 1) / $::scan_chain_count }]
 for { set chain 0 } { $chain < $::scan_chain_count } { incr chain } {
   set members [lrange $sorted [expr { $chain * $chain_size }] [expr { ($chain + 1) * $chain_size - 1 }]]
-  set half [expr { [llength $members] / 2 }]
-  set order [concat [serpentine [lrange $members 0 [expr { $half - 1 }]] north] \
-    [serpentine [lrange $members $half end] south]]
+  if { $::scan_order == "columns" } {
+    set order [columns $members]
+  } else {
+    set half [expr { [llength $members] / 2 }]
+    set order [concat [serpentine [lrange $members 0 [expr { $half - 1 }]] north] \
+      [serpentine [lrange $members $half end] south]]
+  }
 
   # Move the nearest allowed flop to the end of the chain
   for { set last [expr { [llength $order] - 1 }] } { $last >= 0 } { incr last -1 } {

@@ -96,6 +96,9 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export FLOORPLAN_SETTINGS = $(TOP_FLOW_DIR)/scan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_post.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+# The chains are stitched again after global placement (place_post.tcl). They
+# run by columns, so that each crosses an upright cut of the spine once.
+export SCAN_ORDER = columns
 export PROJECT_ROOT
 
 # Placement
@@ -108,7 +111,7 @@ export PLACE_DENSITY = 0.70
 # Packed into eight columns 20 um apart they left the west end with the worst
 # gcells of the global route and a third of the router's faults.
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/input_registers.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/input_registers_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
 export INPUT_REGISTER_PORTS = hdr_* pt_in*
 export INPUT_REGISTER_COLUMNS = 12
 export INPUT_REGISTER_PITCH = 36
