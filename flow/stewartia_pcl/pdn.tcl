@@ -24,10 +24,12 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells pcl_engine -halo {1 1 1 1}
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# Cross the counter memories' Metal4 supply pins with Metal5 straps.
-# A 25.2 um pitch puts a VDD strap over the short VDD! pins (38.8 um) in either orientation.
+# Cross the counter memories' Metal4 supply pins with Metal5 straps. A 37.38 um
+# pitch puts a VDD strap fully over the short VDD! pins (38.8 um) in either
+# orientation, and four more over the VDDARRAY! pins. Straps of 1 um at that
+# pitch leave Metal5 over a counter about 60 more tracks than 2 um straps at 25.2.
 define_pdn_grid -name counter -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist -halo {2 2 2 2}
-add_pdn_stripe -grid counter -layer Metal5 -width 2.0 -pitch 25.2 -offset 4.0 -spacing 10.6
+add_pdn_stripe -grid counter -layer Metal5 -width 1.0 -pitch 37.38 -offset 4.0 -spacing 10.6
 add_pdn_stripe -grid counter -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid counter -layers {Metal4 Metal5}
 add_pdn_connect -grid counter -layers {Metal5 TopMetal1}
