@@ -30,6 +30,7 @@ R5   stewartia_pcl  detailed route       +0.048 gr  --        --         8.3% di
 R6   stewartia_pcl  detailed route       +0.135 gr  --        --         8.6% die   3,840    6,638,004 die  top_spine_replan.rst
 R7   stewartia_pcl  GDS, own checks      -0.837 fl  -27.98    -0.001 fl  8.5% die   3,125    6,638,004 die  top_spine_replan.rst
 C2   stewartia_pcl  detailed route, CI   -1.015 fl  -36.84    0.000 fl   8.5% die   1,703    6,638,004 die  top_spine_replan.rst
+R8   stewartia_pcl  GDS, own checks      -0.358 fl  -0.547    -0.016 fl  5% die     2,244    6,638,004 die  top_spine_replan.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
@@ -77,3 +78,17 @@ runs it: the router left 1,703 faults. Its flat skew over register clock pins is
 slow and the top's hold buffers are 2.325% of its cell area. It gives the figures that a
 landing of this flow reproduces, since the flow repeats exactly at a fixed thread count (a
 CI run of ``b5bed20`` gave C1's 833 faults and slacks again).
+
+Run R8 is the flow of commit ``1734e01``, trial T22 of ``top_spine_replan.rst``: the top's scan
+chains stitched again after global placement, narrower Metal5 straps over the counters and the
+top grid's TopMetal1 in pairs. It ran on another machine of the same kind, where R7 built again
+from its commit gave its 3,125 faults exactly, and was laid out to GDS on 4 threads with the
+full detailed route. The router rested at 2,244 faults. Its slack and hold are flat timing on
+the shorted layout, func at slow for setup (on the crossbars' key registers) and the worst
+corner for hold (16 ps short at slow on the first register of a top scan chain, fed by a scan
+input port). Register skew is 0.514 ns at slow and 0.197 ns at fast, and the top's hold
+buffers are 3.076% of its cell area. Its global route's overflow column is the share of the
+die that the global router reports, in whole per cent. A CI run from a clean clone of the same
+commit (4 threads, eight passes a start) gave the same layout, with 2,244 faults and the same
+flat timing. No sign-off ran on it.
+

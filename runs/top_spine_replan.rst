@@ -37,6 +37,20 @@ T15    T12 with all four counters at the spine's north edge           80.3%   75
 T16    T12 with the pass-through in the upper pin band                78.4%   72.1%   26,286     8.3%    +0.152  --
 T17    T12 with the byte-select registers held beside their gates     90.9%   81.8%   61,162     10.5%   -0.177  --
 T18    T11 with the strip's cells padded by a site at each side       78.4%   72.1%   27,116     8.6%    +0.135  3,840
+R7     T11 with TopMetal1 at its own width in the H-tree's rule       78.3%   72.0%   27,312     8%      -0.621  3,125
+T19    R7 with the scan chains stitched again after global            72.3%   65.2%   11,037     5%      +0.198  2,756
+       placement, by columns
+T20    T19 with the chains stitched only after global placement       72.9%   68.0%   19,496     6%      +0.064  --
+T21    T19 with 1 um Metal5 counter straps at 37.38 um                71.6%   63.0%   9,486      5%      +0.283  2,297
+T22    T21 with TopMetal1 in pairs, one pair in each channel          71.3%   62.9%   9,667      5%      +0.257  2,244
+T23    T22 with the byte-select registers held beside the             88.0%   79.1%   60,942     9%      +0.136  --
+       multiplexers, x 560 to 940 um
+T24    T22 with the router free to lay wires off the tracks           --      --      --         --      --      stopped
+T25    T22 with the global route kept to the tracks                   70.7%   64.1%   6,854      6%      +0.151  3,893
+T26    T22 with the byte-select registers held in a grid beside       74.3%   68.3%   24,734     6%      +0.005  --
+       the multiplexers through global placement
+T27    T22 with a tenth of TopMetal1 left over the counters at        71.1%   63.0%   9,964      4%      +0.184  1,884
+       global route
 =====  =============================================================  ======  ======  =========  ======  ======  ==========
 
 The router rests once a start leaves as many faults as the one before, so the last column is
@@ -130,3 +144,59 @@ still partly on Metal4, so that fix is not made. R7's router rested at 3,125 fau
 
 The trial databases were not kept. The flow at the commit of this record rebuilds the last
 trial's layout.
+
+After R7
+--------
+
+R7 and the trials from T19 on ran on a new machine of the same kind, where the top's detailed
+route takes about ten minutes. R7 was built again there from its commit and gave its figures
+exactly (3,125 faults). T19 to T25 ran on 4 threads, R7 on 8; the die column is the share that
+the global router itself reports, in whole per cent.
+
+Counting the nets across x = 1,100 um in R7's global route by what they join showed 283 nets
+with a scan input among their sinks, and 97 of them crossed only because of it: the chains are
+stitched after a first placement without the ports, and global placement then moved many flops
+far from their chain neighbours. Stitching the chains again on the placed flops, column by
+column, leaves five to nine such links at each of the cuts x = 900, 1,100 and 1,700 um. That
+change (T19) took the overflow from 27,312 to 11,037 tracks and the slack from -0.621 to
++0.198 ns, and the router's faults left the strip beside the west crossbar. They now lie on
+Metal5 and TopMetal1 over the west inner counter and at its south-west corner, where the
+counter leaves only those two layers. Stitching only after global placement (T20), so that no
+chain pulls the flops while they are placed, gave more overflow, and was not kept.
+
+Narrower Metal5 straps over the counters (T21: 1 um at 37.38 um, one VDD strap over each
+memory's short VDD! pins and four over its VDDARRAY! pins) gave Metal5 10,775 more tracks. The
+floorplan of these trials also showed that the VSS of the north partitions, with its TopMetal2
+straps, was cut off from the rest of the block's VSS and joined only through its own pins: the
+grid's TopMetal1 straps stood at half the pitch apart, so only VDD fell in the channel. T22 runs
+them in pairs 9.7 um apart, with one pair in each channel. Both are kept.
+
+The cut at x = 1,150 um in T21's global route carries 1,097 nets: the pass-through (265), the
+byte-select registers of the east crossbar (140) and of the west crossbar (115), the east
+crossbar's key bits (104, from multiplexers that stand at x 500 to 1,000 um), the west
+engines' results to the merge (128) and the counts and header bits to the merge and the
+configuration master. The byte-select registers stand at x 1,000 to 1,400 um, between the
+configuration master and the multiplexers, so about 250 of their nets cross the band. Holding
+them beside the multiplexers (T23, a region meant to let other cells share it, which global
+placement treated as a fence) sent the west crossbar's key registers east, to x 1,000 to
+1,800 um, and multiplied the overflow by six. Holding them in a grid there through global
+placement only (T26) sent those key registers east again and more than doubled the overflow,
+much as T17 did. Neither was kept.
+
+The global router reports that it lays upper-layer wires off the tracks where the tracks are
+full. Letting the detailed router do the same (T24) made its faults grow to 992,915 in four
+passes, and the run was stopped. Keeping the global route to the tracks (T25) lowered its
+overflow to 6,854 tracks, but the router rested at 3,893 faults, so neither is kept. In T19 to
+T25 the router passed through 1,000 to 1,900 faults in mid-route and rested at 2,200 to 3,900,
+and the faults' nets include the H-tree's counter, input and register branches, whose wires
+take double width and spacing on Metal5 at the counter's corner.
+
+In the routed R8, 293 nets turn between Metal5 and TopMetal1 over the west inner counter,
+each with two TopMetal1 vias whose Metal5 pads cover tracks that the global route does not
+count. Leaving the global route a tenth of TopMetal1 over the counters (T27) did not change
+that (298 such nets) and the router rested at 1,884 faults, a difference within the spread of
+the trials above, so it was not kept either.
+
+The flow at the commit of this section is T22's. Run R8 (``runs/README.rst``) is its full
+layout.
+
