@@ -363,7 +363,9 @@ scan_capture     1          0        tester clock, same pin
 test_mode bypasses the synchronizer and the engines' reset registers, so the
 tester drives the reset directly. Scan uses mux-D scan flip-flops
 (sg13g2_sdfrbpq_1), swapped in after the floorplan and stitched in placement
-order. scan_en gets a buffer tree, and each clock gate (pcl_clock_gate
+order after a first placement. The top's chains are stitched again after global
+placement, column by column, so that each crosses an upright cut of the spine
+about once. scan_en gets a buffer tree, and each clock gate (pcl_clock_gate
 around sg13g2_slgcp_1) takes it on its test enable. Clock gates are used only
 for register banks that configuration alone writes (range comparators, byte
 selects and control registers).
@@ -535,7 +537,12 @@ top        Metal1 to TopMetal1  Metal1 rails, Metal5 and TopMetal1 straps in  To
                                 TopMetal1 pins
 =========  ===================  ============================================  ===========
 
-The top keeps TopMetal2 for power. The SRAMs' VDDARRAY supply joins VDD.
+The top keeps TopMetal2 for power. The SRAMs' VDDARRAY supply joins VDD. The
+top's TopMetal1 straps run in VDD and VSS pairs 9.7 um apart at a 75.6 um
+pitch, with one pair in the middle of the channel, so that both supplies of the
+north and south partitions join the spine's grid. Over each hit-counter memory,
+Metal5 straps 1 um wide at a 37.38 um pitch cross its Metal4 supply pins, one
+VDD strap over its short VDD! pins and four over its VDDARRAY! pins.
 
 The upper clock tree of the top, the H-tree's trunk and branches, is held to
 Metal5 and TopMetal1 by the router's clock layer range. The trunk and the stubs
