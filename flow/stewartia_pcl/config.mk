@@ -80,6 +80,12 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 # The spine runs short of horizontal tracks, not of pin access, so the global
 # route keeps less of Metal3 in reserve than the engine's half
 export METAL3_ADJUSTMENT = 0.3
+# Over a counter only Metal5 and TopMetal1 are free. Every turn from one to the
+# other there takes two TopMetal1 vias, whose Metal5 pads cover Metal5 tracks
+# that the global route does not count, and the router's faults gathered there.
+# TopMetal1 is blocked for signal wires over the counters, so that the wires
+# cross them straight on Metal5 and turn beside them, where Metal4 is free.
+export OVER_MACRO_BLOCKAGE = $(COUNTER_SRAM) TopMetal1
 # The H-tree's trunk and stubs run upright on TopMetal1 and its branches
 # along the spine on Metal5, the two layers of this range
 export CLOCK_ROUTING_LAYERS = Metal5-TopMetal1
@@ -142,4 +148,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # open item of the floorplan), so it goes on, and detailed routing runs its
 # full course from it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/partition_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl

@@ -1,0 +1,7 @@
+# Before global routing
+
+# Antenna diodes at the partition edges
+source $::env(PROJECT_ROOT)/flow/stewartia_pcl/partition_antennas.tcl
+
+# Keep signal wires from turning between Metal5 and TopMetal1 over the counters
+source $::env(PROJECT_ROOT)/flow/scripts/over_macro_blockage.tcl
