@@ -149,3 +149,16 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # full course from it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
+
+# Timing repair on the routed wires
+# The detailed route takes some nets round the crowded band beside the west
+# inner counter, which cost the east crossbar's key registers half a nanosecond
+# against the global route's estimate. Repair setup and hold on the extracted
+# wires and route the changed nets again. Hold keeps the flow's margin, since
+# port budgets count from the mean arrival over the top's own registers here
+# and over every register in flat timing, which reads hold about 70 ps worse on
+# the scan inputs.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_timing_eco.tcl
+export ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.1
