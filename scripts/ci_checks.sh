@@ -65,9 +65,9 @@ step equiv_stewartia_pcl make equiv-stewartia_pcl
 step layout_pcl_engine make layout-pcl_engine
 step equiv_final_pcl_engine make equiv-final-pcl_engine
 step floorplan_check make check-floorplan
-# Bound the top's detailed route to eight passes, so that a landing's checks end
-# in time on four threads; make signoff lets it run its full course
-step layout_stewartia_pcl make layout-stewartia_pcl DETAILED_ROUTE_END_ITERATION=8
+# The top's detailed route runs its full course, as in make signoff, so that a
+# landing lays out the same top as the runs that the documents cite
+step layout_stewartia_pcl make layout-stewartia_pcl
 step spine_tracks make check-spine-tracks
 step spine_tracks_bad make check-spine-tracks-bad
 step equiv_final_stewartia_pcl make equiv-final-stewartia_pcl
