@@ -153,12 +153,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
 # Timing repair on the routed wires
 # The detailed route takes some nets round the crowded band beside the west
 # inner counter, which cost the east crossbar's key registers half a nanosecond
-# against the global route's estimate. Repair setup and hold on the extracted
-# wires and route the changed nets again. Hold keeps the flow's margin, since
+# against the global route's estimate, and left a few weak cells on long wires
+# past their slew and load limits. Repair slew and load with a fifth in hand,
+# then setup with 0.3 ns in hand, since sign-off's extraction read those paths
+# about 0.7 ns later than the flow's, and route the changed nets again. Hold keeps the flow's margin, since
 # port budgets count from the mean arrival over the top's own registers here
 # and over every register in flat timing, which reads hold about 70 ps worse on
 # the scan inputs.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_timing_eco.tcl
 export ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export ECO_SETUP_MARGIN = 0.05
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
+export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN = 0.1
