@@ -51,6 +51,14 @@ T26    T22 with the byte-select registers held in a grid beside       74.3%   68
        the multiplexers through global placement
 T27    T22 with a tenth of TopMetal1 left over the counters at        71.1%   63.0%   9,964      4%      +0.184  1,884
        global route
+T28    T22 with TopMetal1 blocked for signals over the counters       69.7%   63.3%   12,123     5%      +0.237  0
+T30    T28 with setup and hold repaired on the extracted routed       69.7%   63.3%   12,123     5%      +0.09   0
+       wires, and the changed nets routed again
+T31    T30 with slew and load repaired there too, and setup aimed     69.7%   63.3%   12,123     5%      +0.31   0
+       at +0.3 ns
+T32    T31 with setup aimed at +0.9 ns there, slew and load at        69.7%   63.3%   12,123     5%      +0.35   0
+       40% and 30% in hand
+T33    T31 with the kit's own extraction rules named for that stage   69.7%   63.3%   12,123     5%      +0.31   0
 =====  =============================================================  ======  ======  =========  ======  ======  ==========
 
 The router rests once a start leaves as many faults as the one before, so the last column is
@@ -197,6 +205,32 @@ count. Leaving the global route a tenth of TopMetal1 over the counters (T27) did
 that (298 such nets) and the router rested at 1,884 faults, a difference within the spread of
 the trials above, so it was not kept either.
 
-The flow at the commit of this section is T22's. Run R8 (``runs/README.rst``) is its full
-layout.
+Run R8 (``runs/README.rst``) is T22's full layout.
+
+Blocking TopMetal1 for signal wires over the four counters (T28, routing obstructions set
+before global routing) makes the wires cross the counters straight on Metal5 and turn beside
+them, where Metal4 is free. The global route still counts 12,123 tracks over, 5% of the die,
+but the router fell from 8,793 faults after its first pass to 0 in its 15th and rested
+there, the first top route with no fault. Run R9 is T28's full layout.
+
+The routed wires then cost the east crossbar's key registers about half a nanosecond against
+the global route's estimate: flat timing of R9 misses setup by 0.536 ns and hold by 44 ps on
+a scan input. A stage after the detailed route (T29 with a hold margin of 0.05 ns, T30 with
+the flow's 0.1 ns) extracts the routed layout, repairs setup and hold on it and routes the
+changed nets again. In T30 the flow's own timing went from -0.54 ns setup and +0.02 ns hold
+to +0.09 ns and +0.15 ns, and the router ended with no fault again; the slack column gives
+T30's after the stage. Run R10 is T30's full layout.
+
+R10 was the first top since R3 to go through a whole sign-off run. DRC, LVS, antenna,
+routing, grid, IR drop (0.36%) and every other check passed, but for slack and electrical:
+sign-off's slow corner reads the routed wires with about 2.2 times the resistance (from 1.6
+to 3.1 times over the nets) and 1.12 times the capacitance of the flow's extraction, so the
+crossbars' key registers missed setup by 0.572 ns there while flat timing on the flow's
+extraction met it, and four pins were over their load limit and one over its slew limit.
+Repairing slew and load in the same stage and aiming setup at +0.3 ns (T31) mended the loads
+and took sign-off's setup to -0.506 ns (79 endpoints), with the one slew left. Aiming setup at
++0.9 ns (T32) ended at +0.35 ns by the flow's reading, since the repair found nothing more to
+gain on those paths, and naming the kit's own extraction rules for the stage (T33) gave T31's
+figures exactly, so neither was kept. The flow at the commit of this paragraph is T31's, and
+run R11 is its full layout.
 
