@@ -558,6 +558,12 @@ levels, and 0.15 of each layer from Metal4 up. It holds back 0.5 of Metal3 in
 the engine but only 0.3 in the top, because the spine runs short of horizontal
 tracks rather than of pin access.
 
+Over the top's hit-counter memories only Metal5 and TopMetal1 are free, and
+TopMetal1 is blocked there for signal wires, so that wires cross a counter
+straight on Metal5 and turn beside it. After the detailed route, both levels
+repair on the extracted wires: the engine slew and load, the top slew, load,
+setup (aiming at +0.3 ns) and hold, and the changed nets are routed again.
+
 Sizes
 -----
 
