@@ -10,8 +10,9 @@ south edges. This guide gives what you need for that. The ports and their behavi
 described in the interface description, and the timing, clock and supply budgets in the
 budgets guide (STEWARTIA-PCL budgets).
 
-The clock figures come from the last layout of the top, run R8, and the engine's from run
-R4. R8's top still has router faults, so its figures rest on a layout with shorts. Figures
+The clock figures come from the last layout of the top, run R11, and the engine's from run
+R4, whose layout R11 built again unchanged. R11's top routes with no fault; its sign-off run
+is summed up in the project's status (STEWARTIA-PCL, section Status). Figures
 marked R3 come from the top's first layout, before the spine was planned again, and are kept
 where no later sign-off run has replaced them. Take new ones from the make targets named with
 each table.
@@ -56,7 +57,7 @@ east   980.20 to 1,106.51        rst_n, scan_en, test_mode, scan_in[11:0],    27
 east   1,107.51 to 1,234.83      pt_out[263:0]                                264
 east   1,235.83 to 1,362.14      res_valid, res_type[1:0], res_tag[7:0],      75
                                  res_action[63:0]
-south  x 1,416.96 (R8)           clk, on Metal4                               1
+south  x 1,416.96 (R11)          clk, on Metal4                               1
 =====  ========================  ===========================================  =====
 
 That is 595 pins on the west edge, 366 on the east edge and clk alone on the south edge.
@@ -67,7 +68,7 @@ the results in one group. The pass-through runs straight across the spine, with 
 pt_out in the same band and bit order. The reset and test pins share the east edge with
 the results, below the pass-through.
 
-The exact position and layer of each pin come from the block's abstract. On R8's abstract
+The exact position and layer of each pin come from the block's abstract. On R11's abstract
 ``make check-lef-pins`` found all 962 signal pins on the die edge, on their side and layer.
 
 ``make check-lef-pins`` reads the abstract and fails if any pin lies off the die edge or
@@ -131,14 +132,14 @@ your tree to the figures below, or take them from the block's Liberty views, whi
 its clock tree paths at each corner.
 
 ======================================  ===========  ===========
-Clock figure (run R8)                   slow         fast
+Clock figure (run R11)                  slow         fast
 ======================================  ===========  ===========
-mean arrival at the top's registers     3.292 ns     1.400 ns
-mean arrival at the input registers     2.946 ns     1.265 ns
-earliest sink, a clock-gate pin         2.090 ns     0.913 ns
-latest sink                             3.444 ns     1.457 ns
-tap arrivals                            1.174 ns     0.512 to
-                                                     0.513 ns
+mean arrival at the top's registers     3.272 ns     1.392 ns
+mean arrival at the input registers     2.932 ns     1.258 ns
+earliest sink, a clock-gate pin         2.086 ns     0.911 ns
+latest sink                             3.410 ns     1.446 ns
+tap arrivals                            1.170 to     0.510 to
+                                        1.174 ns     0.512 ns
 ======================================  ===========  ===========
 
 The figures come from ``make clock-report`` and ``make tap-report``, which writes them as a
@@ -272,29 +273,23 @@ figure.
 ==================================  =====================================================  ==============================
 Item                                Figure                                                 Next figure from
 ==================================  =====================================================  ==============================
-spine congestion                    9,667 gcell tracks over at global route, 5% of the     ``make check-spine-tracks``,
-                                    die over capacity (R8)                                 ``make layout-stewartia_pcl``
-detailed route                      2,244 router faults where the router rested (R8)       ``make layout-stewartia_pcl``
-DRC                                 14 of 17 rules fail, 29,237 at M2.b (R3)               ``make signoff-stewartia_pcl``
-LVS                                 74 shorts (R3)                                         ``make signoff-stewartia_pcl``
-antenna                             u_issue.key_data[321], ratio 356 against 200 (R3)      ``make signoff-stewartia_pcl``
-slew and load                       up to 5.2 ns and 1,636 fF (R3)                         ``make signoff-stewartia_pcl``
-setup at sign-off                   -2.66 ns slow and -0.18 ns typical, 98 endpoints,      ``make signoff-stewartia_pcl``
-                                    TNS -62.3 ns (R3)
-flat timing                         setup -0.358 ns slow, hold -0.016 ns slow (R8)         ``make flat-timing``
-SRAM clock advance                  2 of 24 outside 0.2 to 0.4 ns at slow (R8), a design   ``make clock-report``
-                                    figure, flagged and not judged
-hold buffers of the top             3.076% of its cell area against under 2% (R8)          ``make check-hold-buffers``
+spine congestion                    12,123 gcell tracks over at global route, 5% of the    ``make check-spine-tracks``,
+                                    die over capacity, with no fault at detailed route     ``make layout-stewartia_pcl``
+                                    (R11)
+setup at sign-off                   -0.506 ns at slow in func on 79 endpoints, TNS         ``make signoff-stewartia_pcl``
+                                    -11.31 ns (R11); flat timing on the flow's own
+                                    extraction passes (+0.308 ns)
+slew at sign-off                    one pin 94 ps over its limit at slow (R11)             ``make signoff-stewartia_pcl``
+hold buffers of the top             3.858% of its cell area against under 2% (R11)         ``make check-hold-buffers``
 H-tree layers                       the trunk in the south channel runs on Metal4, not     ``make check-htree``
-                                    TopMetal1 (R8)
-static IR drop                      VSS 2.27% (27.2 mV) against 1.5% (R3, on a grid whose  ``make signoff-stewartia_pcl``
-                                    north partitions' VSS joined the rest only through
-                                    its own pins)
-gate-level simulation               the trie stage's schedule assertion fires from a       ``make signoff-stewartia_pcl``
-                                    random power-up state before the first reset (R3)
+                                    TopMetal1, and three branches have 26 to 64 um on
+                                    Metal4 (R11)
 shapes past the outline             abstract obstruction 0.63 um below the south edge      ``make check-lef-pins``
-                                    (R3)
+                                    (R11)
 ==================================  =====================================================  ==============================
 
-The route, DRC, LVS, antenna, electrical, setup and IR items all follow from the spine's
-overflow. Until the top is routed clean, treat its timing views and SPEF as estimates.
+The top routes with no fault from run R9 on, and R10's and R11's sign-off runs pass DRC,
+LVS, antenna, IR drop and gate-level simulation. Its timing views and SPEF come from the
+flow's extraction, which reads the routed wires with less resistance and capacitance than
+sign-off's slow corner, so treat the slow views' setup figures as optimistic by about
+0.8 ns on the longest wires of the spine.

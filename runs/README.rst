@@ -31,6 +31,10 @@ R6   stewartia_pcl  detailed route       +0.135 gr  --        --         8.6% di
 R7   stewartia_pcl  GDS, own checks      -0.837 fl  -27.98    -0.001 fl  8.5% die   3,125    6,638,004 die  top_spine_replan.rst
 C2   stewartia_pcl  detailed route, CI   -1.015 fl  -36.84    0.000 fl   8.5% die   1,703    6,638,004 die  top_spine_replan.rst
 R8   stewartia_pcl  GDS, own checks      -0.358 fl  -0.547    -0.016 fl  5% die     2,244    6,638,004 die  top_spine_replan.rst
+R9   stewartia_pcl  GDS, own checks      -0.536 fl  -2.165    -0.044 fl  5% die     0        6,638,004 die  top_spine_replan.rst
+R10  stewartia_pcl  GDS, sign-off        -0.572     -14.61    +0.115     5% die     0        6,638,004 die  top_spine_replan.rst
+R11  pcl_engine     GDS, sign-off PASS   +0.593     0         +0.075     --         0        1,362,626 die  top_spine_replan.rst
+R11  stewartia_pcl  GDS, sign-off OPEN   -0.506     -11.31    +0.115     5% die     0        6,638,004 die  top_spine_replan.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
@@ -91,4 +95,40 @@ buffers are 3.076% of its cell area. Its global route's overflow column is the s
 die that the global router reports, in whole per cent. A CI run from a clean clone of the same
 commit (4 threads, eight passes a start) gave the same layout, with 2,244 faults and the same
 flat timing. No sign-off ran on it.
+
+Run R9 is the flow of commit ``730081c``, trial T28: TopMetal1 blocked for signal wires over
+the counters. Its detailed route is the top's first with no fault (0 after 15 passes, 4
+threads); the global route still counts 12,123 tracks over. Flat timing on its extracted
+wires misses setup by 0.536 ns on the east crossbar's key registers and hold by 44 ps at
+slow on the first register of a top scan chain, fed by a scan input port. Register skew is
+0.495 ns at slow and the top's hold buffers are 3.050% of its cell area. A sign-off run was
+started on it and stopped during DRC, to make room for the engine's sign-off and the next
+layout: every check that had ended passed (lock, design, size, structure, equivalence,
+placement, grid, crossings, parasitics, bench, corners, exceptions, clocks, constraints,
+power, gate-level simulation, mutants), but for the stale pending rows of the antenna and IR
+checks, whose items passed, and LVS, which was open because the engine had not been signed
+off on this machine yet. A CI run of the same commit, with the top's detailed route bounded
+to eight passes a start, rested at 31 faults, so CI now lets that route run its full course.
+
+Run R10 is the flow of commit ``9fbf24c``, trial T30: R9 with setup and hold repaired on the
+extracted routed wires. The router ends with no fault, and flat timing on the flow's
+extraction passes in every mode (setup +0.086 ns, hold +0.091 ns). It went through a whole
+sign-off run, the top's first since R3 (excerpt in ``signoff_r10_stewartia_pcl.txt``): DRC,
+LVS, antenna, routing, grid, IR drop (0.36%), levels and every other check passed but for
+slack (setup -0.572 ns at slow on 83 endpoints, and pt_out[13] -0.109 ns), electrical (one
+pin over its slew limit, four over their load limit), the stale pending rows of DRC, which
+passed, and the record, whose figures were R3's. Its slack and hold columns are sign-off's.
+
+Run R11 is the flow of commit ``04ef39e``, trial T31: the repair on the routed wires also
+mends slew and load and aims setup at +0.3 ns. The engine was laid out again from R4's flow on
+this machine and gave R4's layout; its whole sign-off run says SIGNOFF PASS (excerpt in
+``signoff_r11_pcl_engine.txt``). The top's router ends with no fault; flat timing on the
+flow's extraction passes (setup +0.308 ns, hold +0.091 ns); register skew is 0.495 ns at slow
+and the top's hold buffers are 3.858% of its cell area. Its whole sign-off run (excerpt in
+``signoff_r11_stewartia_pcl.txt``, figures recorded in ``signoff.csv``) says SIGNOFF OPEN:
+everything passes but slack, where setup misses by 0.506 ns at slow on 79 endpoints, and
+electrical, where one pin is 94 ps over its slew limit, both in the pending list. Sign-off's
+slow corner reads the routed wires with about 2.2 times the resistance and 1.12 times the
+capacitance of the flow's extraction. A CI run from a clean clone of the same commit laid out
+the same top and ended with 30 passed, 3 listed misses and 0 failed.
 

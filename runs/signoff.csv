@@ -15,19 +15,19 @@ pcl_engine,setup_slack_ns,0.593237
 pcl_engine,synth_cells,16641
 pcl_engine,timed_endpoints,33036
 pcl_engine,wire_length_um,1.84686e+06
-stewartia_pcl,bench_cycles,6413
-stewartia_pcl,bench_latency_cycles,48
+stewartia_pcl,bench_cycles,6416
+stewartia_pcl,bench_latency_cycles,49
 stewartia_pcl,bench_packet_mpps,32.51
-stewartia_pcl,cell_area_um2,484550
+stewartia_pcl,cell_area_um2,416624
 stewartia_pcl,core_area_um2,6.63086e+06
 stewartia_pcl,die_area_um2,6.638e+06
 stewartia_pcl,excepted_endpoints,4
 stewartia_pcl,exceptions,4
-stewartia_pcl,hold_slack_ns,0.068544
+stewartia_pcl,hold_slack_ns,0.11484
 stewartia_pcl,max_delays_ns,7.69
 stewartia_pcl,period_ns,7.69
-stewartia_pcl,power_mw,122.388
-stewartia_pcl,setup_slack_ns,-2.65963
-stewartia_pcl,synth_cells,26627
-stewartia_pcl,timed_endpoints,30889
-stewartia_pcl,wire_length_um,4.5298e+06
+stewartia_pcl,power_mw,110.094
+stewartia_pcl,setup_slack_ns,-0.506372
+stewartia_pcl,synth_cells,19711
+stewartia_pcl,timed_endpoints,31645
+stewartia_pcl,wire_length_um,3.29661e+06
