@@ -5,22 +5,146 @@
 # Extract the routed layout, repair slew and load, then setup and hold, on the
 # extracted wires, and route the changed nets again. A level may clear
 # RCX_RULES for its final report, so the rules come from ECO_RCX_RULES.
-set eco_rules $::env(ECO_RCX_RULES)
+#
+# The wires are read as the sign-off corners read them: the via resistance of
+# the kit's technology LEF (the platform's RC settings give its cuts a tenth of
+# it), and the capacitance of the one extraction scaled for each corner, by
+# ECO_CORNER_CAP_SCALE (max RC at the slow corner, min RC at the fast one).
+set ::eco_rules $::env(ECO_RCX_RULES)
+set ::eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+
+# RESISTANCE of each cut layer in a technology LEF, as a list of layer and ohms
+proc eco_cut_resistance { lef } {
+  set fh [open $lef]
+  set cuts {}
+  set layer ""
+  set is_cut 0
+  while { [gets $fh line] >= 0 } {
+    set words [regexp -all -inline {\S+} $line]
+    set key [lindex $words 0]
+    if { $key eq "LAYER" && [llength $words] == 2 } {
+      set layer [lindex $words 1]
+      set is_cut 0
+    } elseif { $key eq "TYPE" && $layer ne "" } {
+      set is_cut [expr {[lindex $words 1] eq "CUT"}]
+    } elseif { $key eq "RESISTANCE" && $is_cut && [string is double -strict [lindex $words 1]] } {
+      lappend cuts $layer [lindex $words 1]
+      set is_cut 0
+    } elseif { $key eq "END" && [lindex $words 1] eq $layer } {
+      set layer ""
+      set is_cut 0
+    } elseif { $key eq "VIA" || $key eq "Via" } {
+      break
+    }
+  }
+  close $fh
+  return $cuts
+}
+
+proc eco_parasitics { rules spef } {
+  set tech [ord::get_db_tech]
+  set cuts [eco_cut_resistance $::env(TECH_LEF)]
+  if { [llength $cuts] == 0 } {
+    error "route timing eco: no cut resistance in $::env(TECH_LEF)"
+  }
+  foreach {name ohms} $cuts {
+    set layer [$tech findLayer $name]
+    if { $layer eq "NULL" } {
+      error "route timing eco: cut layer $name of the technology LEF is not in the database"
+    }
+    $layer setResistance $ohms
+  }
+  puts "route timing eco: cut resistance from the technology LEF: $cuts"
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach {corner scale} $::env(ECO_CORNER_CAP_SCALE) {
+    set scaled [file rootname $spef]_$corner.spef
+    set in [open $spef]
+    set out [open $scaled w]
+    set done 0
+    while { [gets $in line] >= 0 } {
+      if { !$done && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit] } {
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+        set done 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if { !$done } {
+      error "route timing eco: $spef has no C_UNIT line"
+    }
+    read_spef -corner $corner $scaled
+    puts "route timing eco: $corner corner reads $scaled, capacitance x$scale"
+  }
+}
+
 proc eco_report { label } {
   puts "route timing eco: $label"
   report_worst_slack -max
   report_worst_slack -min
+  report_tns
 }
-extract_parasitics -ext_model_file $eco_rules -for_timing
+
+# Keep the routed layout from before the repair, for trials of the repair alone
+if { ![info exists ::env(ECO_SKIP_SAVE)] } {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
+}
+
+# Repair rounds on the extracted wires, each routing the changed nets again.
+# ECO_ROUNDS gives the slew margin of each round, in percent of the limit; the
+# rounds end early once setup keeps its margin, hold is met and no slew or load
+# limit is broken. A round buffers only the nets whose slew breaks the limit
+# less its margin and resizes cells for setup; setup repair adds no buffers,
+# since on the incremental global route's estimate it strung up thousands of
+# them and the router then did not close.
+proc eco_met {} {
+  return [expr { [sta::worst_slack -max] >= $::env(ECO_SETUP_MARGIN)
+    && [sta::worst_slack -min] >= 0
+    && [sta::max_slew_violation_count] == 0
+    && [sta::max_capacitance_violation_count] == 0 }]
+}
+
+# Route the changed nets and extract. A route that ends with faults stops the
+# extraction; the router then goes on from where it stopped, up to
+# ECO_ROUTE_RETRIES more calls.
+proc eco_route {} {
+  detailed_route {*}$::all_args
+  set retries 0
+  while { [catch { eco_parasitics $::eco_rules $::eco_spef } message] } {
+    if { $retries >= $::env(ECO_ROUTE_RETRIES) } {
+      error "route timing eco: the route has faults after [expr {$retries + 1}] calls ($message)"
+    }
+    incr retries
+    puts "route timing eco: the route has faults ($message), routing on, call [expr {$retries + 1}]"
+    detailed_route {*}$::all_args
+  }
+}
+
+proc eco_round { label slew_margin } {
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $::env(ECO_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  eco_route
+  eco_report "$label: repaired and routed again"
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+eco_parasitics $::eco_rules $::eco_spef
 eco_report "routed"
 report_check_types -max_slew -max_capacitance -violators
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental
-detailed_route {*}$::all_args
-extract_parasitics -ext_model_file $eco_rules -for_timing
-eco_report "repaired and routed again"
-report_check_types -max_slew -max_capacitance -violators
+set round 0
+foreach slew_margin $::env(ECO_ROUNDS) {
+  if { [eco_met] } {
+    puts "route timing eco: met after [expr {$round}] rounds"
+    break
+  }
+  incr round
+  eco_round "round $round, slew margin $slew_margin%" $slew_margin
+}
+if { ![eco_met] } {
+  puts "route timing eco: not met after $round rounds"
+}

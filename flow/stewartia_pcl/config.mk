@@ -118,6 +118,9 @@ export PLACE_DENSITY = 0.70
 # gcells of the global route and a third of the router's faults.
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/input_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
+# Ports that keep no buffer of their own: the clock and the test straps
+export PORT_BUFFER_CELL = sg13g2_buf_1
+export PORT_BUFFER_SKIP = clk test_mode scan_en
 export INPUT_REGISTER_PORTS = hdr_* pt_in*
 export INPUT_REGISTER_COLUMNS = 12
 export INPUT_REGISTER_PITCH = 36
@@ -135,7 +138,7 @@ export ENGINE_CLOCK_INSERTION ?= 2.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export LEVEL_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05
 # Repair keeps a fifth of each slew and load limit in hand for the extracted wires
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
@@ -152,17 +155,29 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
 
 # Timing repair on the routed wires
 # The detailed route takes some nets round the crowded band beside the west
-# inner counter, which cost the east crossbar's key registers half a nanosecond
-# against the global route's estimate, and left a few weak cells on long wires
-# past their slew and load limits. Repair slew and load with a fifth in hand,
-# then setup with 0.3 ns in hand, since sign-off's extraction read those paths
-# about 0.7 ns later than the flow's, and route the changed nets again. Hold keeps the flow's margin, since
-# port budgets count from the mean arrival over the top's own registers here
-# and over every register in flat timing, which reads hold about 70 ps worse on
-# the scan inputs.
+# inner counter: the crossbars' key bits run two to six times their distance,
+# on cells too weak for such loads. The stage reads the routed wires as the
+# sign-off corners do: the kit's via resistance, which is ten times the
+# platform's RC settings, and the extracted capacitance with 12% added at the
+# slow corner (max RC) and taken off at the fast one (min RC). Read so, the
+# routed top of trial T34 missed setup by 1.25 ns where the platform's settings
+# read 0.54 ns. Each round repairs slew and load, resizes cells for setup with
+# 0.1 ns in hand, repairs hold, and routes the changed nets again; the rounds
+# end once setup has its margin. The third round buffers every net whose slew
+# is over 40% of its limit, which mends long weak wires that resizing cannot.
+# Buffering in the setup repair, on its own estimates of the new wires, put in
+# 2,000 to 2,900 buffers a round, and a round at 30% of the slew limit 1,600;
+# the router then left hundreds of faults (trials T34 and T35). A route that
+# ends with faults goes on for up to two more calls. Hold repair keeps 0.05 ns
+# in hand here as at the tree and the global route: 0.1 ns put 3.6 to 4.2% of
+# the cell area in hold buffers, 0.05 ns 3.0% (trials T37 to T39). On trial
+# T37 these extracted corners read setup 0.05 ns below sign-off and hold
+# 0.012 ns above it.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_timing_eco.tcl
 export ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export ECO_SLEW_MARGIN = 20
+export ECO_CORNER_CAP_SCALE = slow 1.12 fast 0.88
+export ECO_ROUNDS = 20 20 60 20
+export ECO_ROUTE_RETRIES = 2
 export ECO_CAP_MARGIN = 20
-export ECO_SETUP_MARGIN = 0.3
-export ECO_HOLD_MARGIN = 0.1
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.05

@@ -8,3 +8,6 @@ source $::env(PROJECT_ROOT)/flow/stewartia_pcl/input_registers_release.tcl
 # from their chain neighbours: about a hundred scan links crossed the spine's
 # busiest cuts where no functional net of theirs did.
 source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+
+# Give each port that the stitch or a repair left bare its buffer again
+source $::env(PROJECT_ROOT)/flow/scripts/port_buffers.tcl
