@@ -62,18 +62,22 @@ foreach bterm [$block getBTerms] {
   if { $io ne "INPUT" && $io ne "OUTPUT" } {
     continue
   }
+  # The port keeps its net, whose name the netlist gives the port; the cells
+  # move to a new net behind the buffer
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$added"]
-  set port_net [odb::dbNet_create $block "port_buffer_net_$added"]
-  $bterm disconnect
-  $bterm connect $port_net
+  set inner [odb::dbNet_create $block "port_buffer_net_$added"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   set a [$buffer findITerm A]
   set x [$buffer findITerm X]
   if { $io eq "INPUT" } {
-    $a connect $port_net
-    $x connect $net
-  } else {
     $a connect $net
-    $x connect $port_net
+    $x connect $inner
+  } else {
+    $a connect $inner
+    $x connect $net
   }
   # Stand the buffer at its pin, inside the core, for legalization to settle
   set box [$bterm getBBox]
