@@ -67,9 +67,10 @@ layout-pcl_engine: $(BUILD_DIR)/synth/pcl_engine/synth.v
 	$(ENGINE_MAKE) SKIP_REPORT_METRICS=1 finish
 	$(MAKE) --no-print-directory report-pcl_engine views-pcl_engine VIEW_SOURCE=6_final
 
-# The top's detailed route still has shorts from the spine's overflow, and the
-# extractor keeps no parasitics from a layout with shorts, so the flow's final
-# report estimates the wires from the global route. Sign-off extracts its own.
+# The flow's final report of the top estimates the wires from the global route.
+# A step of its own then extracts the routed top as the sign-off corners read
+# it, into 6_final.spef (typical) and one SPEF for each of the slow and fast
+# corners, for flat timing, the top's timing views and the hand-off.
 TOP_FINISH_ARGS ?= RCX_RULES=
 
 # Lay out the top to GDS on the routed engine's views
@@ -78,7 +79,7 @@ layout-stewartia_pcl: $(BUILD_DIR)/synth/stewartia_pcl/synth.v
 	@echo "layout: stewartia_pcl to GDS"
 	$(TOP_MAKE) SKIP_REPORT_METRICS=1 $(TOP_FINISH_ARGS) finish
 	$(TOP_MAKE) run RCX_RULES_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/extract_shorted.tcl RUN_LOG_NAME_STEM=extract
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/extract_routed.tcl RUN_LOG_NAME_STEM=extract
 	$(MAKE) --no-print-directory report-stewartia_pcl
 
 layout: layout-pcl_engine layout-stewartia_pcl
@@ -107,7 +108,8 @@ SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 TOP_TYP_LIBS = $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib $(ENGINE_RESULTS)/pcl_engine_typ.lib
 TOP_VIEW_RUN = $(TOP_MAKE) BUILD_ROOT=$(BUILD_DIR) run VIEW_SOURCE=6_final RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl
 views-stewartia_pcl:
-	@for file in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(ENGINE_RESULTS)/pcl_engine_typ.lib; do \
+	@for file in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final_slow.spef \
+	  $(TOP_RESULTS)/6_final_fast.spef $(ENGINE_RESULTS)/pcl_engine_typ.lib; do \
 	  test -f $$file || { echo "views: $$file is missing, run make layout"; exit 1; }; \
 	done
 	$(TOP_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
@@ -141,7 +143,8 @@ handoff: views-stewartia_pcl
 	  echo "handoff: $$mode constraints of both levels written"; \
 	done
 	@{ echo "# STEWARTIA-PCL hand-off views"; \
-	  echo "# The kit's extraction rules have one corner, so each level's SPEF is the one extraction for the slow, typ and fast corners."; \
+	  echo "# The top's SPEF files read the wires as the sign-off corners do: the technology LEF's via resistance, capacitance x1.12 at slow and x0.88 at fast."; \
+	  echo "# The engine's one SPEF is the flow's extraction (the platform's via resistance, nominal capacitance) for all three corners: an estimate."; \
 	  echo "# Liberty views have no port drivers. Mode constraints hold the drivers and loads, with the port budgets tied to the slow corner's registers."; \
 	  printf 'file\tview\tlevel\tcorner or mode\tsource\ttarget\n'; } > $(HANDOFF_MANIFEST)
 	$(call handoff_file,$(TOP_RESULTS)/6_final.gds,stewartia_pcl.gds,gds with the four partitions merged,stewartia_pcl,all,layout-stewartia_pcl)
@@ -156,7 +159,9 @@ handoff: views-stewartia_pcl
 	$(call handoff_file,$(ENGINE_RESULTS)/pcl_engine_fast.lib,pcl_engine_fast.lib,liberty,pcl_engine,fast,views-pcl_engine)
 	$(call handoff_file,$(TOP_RESULTS)/6_final.v,stewartia_pcl.v,netlist,stewartia_pcl,all,layout-stewartia_pcl)
 	$(call handoff_file,$(ENGINE_RESULTS)/6_final.v,pcl_engine.v,netlist,pcl_engine,all,layout-pcl_engine)
-	$(call handoff_file,$(TOP_RESULTS)/6_final.spef,stewartia_pcl.spef,spef,stewartia_pcl,slow typ fast,layout-stewartia_pcl)
+	$(call handoff_file,$(TOP_RESULTS)/6_final_slow.spef,stewartia_pcl_slow.spef,spef,stewartia_pcl,slow,layout-stewartia_pcl)
+	$(call handoff_file,$(TOP_RESULTS)/6_final.spef,stewartia_pcl_typ.spef,spef,stewartia_pcl,typ,layout-stewartia_pcl)
+	$(call handoff_file,$(TOP_RESULTS)/6_final_fast.spef,stewartia_pcl_fast.spef,spef,stewartia_pcl,fast,layout-stewartia_pcl)
 	$(call handoff_file,$(ENGINE_RESULTS)/6_final.spef,pcl_engine.spef,spef,pcl_engine,slow typ fast,layout-pcl_engine)
 	$(call handoff_file,$(TOP_RESULTS)/6_final.def,stewartia_pcl.def,def,stewartia_pcl,all,layout-stewartia_pcl)
 	$(call handoff_file,$(ENGINE_RESULTS)/6_final.def,pcl_engine.def,def,pcl_engine,all,layout-pcl_engine)
@@ -169,8 +174,8 @@ handoff: views-stewartia_pcl
 	$(MAKE) --no-print-directory check-lef-pins \
 	  LEF_CHECK_TOP_LEF=$(HANDOFF_DIR)/stewartia_pcl.lef LEF_CHECK_TOP_DEF=$(HANDOFF_DIR)/stewartia_pcl.def \
 	  LEF_CHECK_ENGINE_LEF=$(HANDOFF_DIR)/pcl_engine.lef LEF_CHECK_ENGINE_DEF=$(HANDOFF_DIR)/pcl_engine.def
-	@cd $(HANDOFF_DIR) && sha256sum $$(tail -n +5 manifest.tsv | cut -f1) > sha256sums.txt
-	@echo "handoff: $$(tail -n +5 $(HANDOFF_MANIFEST) | wc -l) views of both levels in $(HANDOFF_DIR), listed in manifest.tsv"
+	@cd $(HANDOFF_DIR) && sha256sum $$(grep -v "^#" manifest.tsv | tail -n +2 | cut -f1) > sha256sums.txt
+	@echo "handoff: $$(grep -v "^#" $(HANDOFF_MANIFEST) | tail -n +2 | wc -l) views of both levels in $(HANDOFF_DIR), listed in manifest.tsv"
 
 # Place the top with the engine's abstract
 place-stewartia_pcl: $(BUILD_DIR)/synth/stewartia_pcl/synth.v

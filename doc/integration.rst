@@ -247,7 +247,9 @@ stewartia_pcl_CORNER.lib                the block's timing at each corner       
 pcl_engine_CORNER.lib                   the partition's timing at each corner           ``views-pcl_engine``
 stewartia_pcl.v, pcl_engine.v           routed netlists, with the top instantiating     ``layout``
                                         pcl_engine four times
-stewartia_pcl.spef, pcl_engine.spef     extracted wires of each level                   ``layout``
+stewartia_pcl_CORNER.spef               the block's extracted wires at each corner      ``layout-stewartia_pcl``
+pcl_engine.spef                         the partition's extracted wires, one file for   ``layout-pcl_engine``
+                                        every corner (an estimate, see below)
 stewartia_pcl.def, pcl_engine.def       routed layouts                                  ``layout``
 stewartia_pcl_MODE.sdc                  the block's constraints of each mode            ``handoff``
 pcl_engine_MODE.sdc                     the partition's constraints of each mode        ``handoff``
@@ -257,9 +259,15 @@ CORNER is slow (1.08 V, 125 C), typ (1.20 V, 25 C) or fast (1.32 V, -40 C, with 
 at -55 C). MODE is func, scan_shift or scan_capture.
 
 Each Liberty view is written from the extracted routed layout in a session of its own
-corner, without port drivers, so that a driver's delay does not enter every arc. The kit's
-extraction rules have one corner, so each level's SPEF is the one extraction for the slow,
-typical and fast corners. The mode constraints are written from the routed layout with the
+corner, without port drivers, so that a driver's delay does not enter every arc. The block's
+SPEF files read the wires as the sign-off corners do: the via resistance of the kit's
+technology LEF (the platform's RC settings give a tenth of it), and the capacitance of the
+kit's one extraction model, taken as is at typ, with 12% added at slow (max RC) and 12% taken
+off at fast (min RC). The block's Liberty views are written from them. The partition's SPEF
+is the flow's own extraction, with the platform's via resistance and the nominal
+capacitance, for all three corners, and its Liberty views come from it: its figures are
+estimates, optimistic at slow on long wires. The partition's own sign-off extracts its wires
+afresh and passes. The mode constraints are written from the routed layout with the
 drivers and loads of the specification, and their port budgets are tied to a register whose
 arrival lies nearest the mean at the slow corner.
 

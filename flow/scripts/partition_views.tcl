@@ -9,9 +9,14 @@ foreach library $libraries {
 }
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
-# Read the extracted wires of a routed stage, or estimate them
+# Read the extracted wires of a routed stage, this corner's where the level has
+# them, or estimate them
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+set corner_spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE)_$corner.spef
+if {[file exists $corner_spef]} {
+  set spef $corner_spef
+}
 set routed [file exists $spef]
 if {$routed} {
   read_spef $spef

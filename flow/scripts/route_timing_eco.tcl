@@ -9,73 +9,17 @@
 # The wires are read as the sign-off corners read them: the via resistance of
 # the kit's technology LEF (the platform's RC settings give its cuts a tenth of
 # it), and the capacitance of the one extraction scaled for each corner, by
-# ECO_CORNER_CAP_SCALE (max RC at the slow corner, min RC at the fast one).
+# CORNER_CAP_SCALE (max RC at the slow corner, min RC at the fast one).
 set ::eco_rules $::env(ECO_RCX_RULES)
 set ::eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 
-# RESISTANCE of each cut layer in a technology LEF, as a list of layer and ohms
-proc eco_cut_resistance { lef } {
-  set fh [open $lef]
-  set cuts {}
-  set layer ""
-  set is_cut 0
-  while { [gets $fh line] >= 0 } {
-    set words [regexp -all -inline {\S+} $line]
-    set key [lindex $words 0]
-    if { $key eq "LAYER" && [llength $words] == 2 } {
-      set layer [lindex $words 1]
-      set is_cut 0
-    } elseif { $key eq "TYPE" && $layer ne "" } {
-      set is_cut [expr {[lindex $words 1] eq "CUT"}]
-    } elseif { $key eq "RESISTANCE" && $is_cut && [string is double -strict [lindex $words 1]] } {
-      lappend cuts $layer [lindex $words 1]
-      set is_cut 0
-    } elseif { $key eq "END" && [lindex $words 1] eq $layer } {
-      set layer ""
-      set is_cut 0
-    } elseif { $key eq "VIA" || $key eq "Via" } {
-      break
-    }
-  }
-  close $fh
-  return $cuts
-}
+source [file join $::env(PROJECT_ROOT) flow scripts corner_parasitics.tcl]
 
 proc eco_parasitics { rules spef } {
-  set tech [ord::get_db_tech]
-  set cuts [eco_cut_resistance $::env(TECH_LEF)]
-  if { [llength $cuts] == 0 } {
-    error "route timing eco: no cut resistance in $::env(TECH_LEF)"
-  }
-  foreach {name ohms} $cuts {
-    set layer [$tech findLayer $name]
-    if { $layer eq "NULL" } {
-      error "route timing eco: cut layer $name of the technology LEF is not in the database"
-    }
-    $layer setResistance $ohms
-  }
-  puts "route timing eco: cut resistance from the technology LEF: $cuts"
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
-  foreach {corner scale} $::env(ECO_CORNER_CAP_SCALE) {
-    set scaled [file rootname $spef]_$corner.spef
-    set in [open $spef]
-    set out [open $scaled w]
-    set done 0
-    while { [gets $in line] >= 0 } {
-      if { !$done && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit] } {
-        set line "*C_UNIT [expr {$value * $scale}] $unit"
-        set done 1
-      }
-      puts $out $line
-    }
-    close $in
-    close $out
-    if { !$done } {
-      error "route timing eco: $spef has no C_UNIT line"
-    }
+  set scales $::env(CORNER_CAP_SCALE)
+  foreach {corner scaled} [corner_parasitics "route timing eco" $rules $spef $scales] {
     read_spef -corner $corner $scaled
-    puts "route timing eco: $corner corner reads $scaled, capacitance x$scale"
+    puts "route timing eco: $corner corner reads $scaled, capacitance x[dict get $scales $corner]"
   }
 }
 

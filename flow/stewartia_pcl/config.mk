@@ -175,7 +175,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
 # 0.012 ns above it.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_timing_eco.tcl
 export ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export ECO_CORNER_CAP_SCALE = slow 1.12 fast 0.88
+export CORNER_CAP_SCALE = slow 1.12 fast 0.88
 export ECO_ROUNDS = 20 20 60 20
 export ECO_ROUTE_RETRIES = 2
 export ECO_CAP_MARGIN = 20
