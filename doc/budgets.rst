@@ -11,7 +11,7 @@ for each level. Flat timing over both levels then shows whether the shares add u
 When you change a budget, change it at both levels and check it again with flat timing.
 Each figure below names the run that gave it, as listed in the run table (Runs). Run R1
 is the engine's first layout and R4 its signed-off one. R3 is the top's first layout, R10
-the first top to route with no fault through a whole sign-off run, and R11 its latest.
+the first top to route with no fault through a whole sign-off run, and R12 the first to pass it.
 The last section names the make target that gives each new figure.
 
 Top ports
@@ -130,13 +130,13 @@ engine's insertion. Paths between the levels therefore see matched clocks.
 ======================================  =====================  ==============================
 Quantity                                Budget                 Reached
 ======================================  =====================  ==============================
-tap spread over the four clk pins       120 ps                 5 ps slow, 2 ps fast (R11)
-tap arrival, clk pin to partition pin   set by the H-tree      1.170 to 1.174 ns slow (R11)
+tap spread over the four clk pins       120 ps                 10 ps slow, 2 ps fast (R12)
+tap arrival, clk pin to partition pin   set by the H-tree      1.219 to 1.229 ns slow (R12)
 engine insertion, its pin to registers  2.1 ns                 2.265 ns mean, slow (R1)
-insertion, clk pin to any sink          at most 5.1 ns         3.410 ns slow, 1.446 ns fast (R11)
-skew over register clock pins, flat     0.6 ns                 0.495 ns slow, 0.194 ns fast (R11)
-SRAM clock advance, a design figure     0.3 ns +/- 0.1 ns      24 of 24 in the window at slow
-                                                               (R11), reported only at fast
+insertion, clk pin to any sink          at most 5.1 ns         3.508 ns slow, 1.544 ns fast (R12)
+skew over register clock pins, flat     0.6 ns                 0.476 ns slow, 0.209 ns fast (R12)
+SRAM clock advance, a design figure     0.3 ns +/- 0.1 ns      23 of 24 in the window at slow
+                                                               (R12), reported only at fast
 ======================================  =====================  ==============================
 
 The insertion at the partition pin is what the top builds to. The top's register branch
@@ -158,10 +158,10 @@ of which the tap spread               0.12 ns     0.013 ns / 0.011 ns
 The engine's tree builder holds its register skew to 0.25 ns (90 ps at its build in R1).
 The reached column counts clock-gate pins, as the first plan did. A gate's own pin is no
 skew endpoint, since the clock-gating checks time its enable. Over register clock pins alone
-the flat skew on R11 is 0.495 ns slow and 0.194 ns fast (``make clock-report``). It counts the
-early input registers, which lead the others by 0.203 ns on the mean at slow by design;
-the other registers alone spread by 0.388 ns. Each engine's registers spread by 0.246 ns at
-slow in R11. In R7 the flat skew was 0.640 ns at slow, over the limit.
+the flat skew on R12 is 0.476 ns slow and 0.209 ns fast (``make clock-report``). It counts the
+early input registers, which lead the others by 0.139 ns on the mean at slow by design;
+the other registers alone spread by 0.436 ns. Each engine's registers spread by 0.246 ns at
+slow in R12. In R7 the flat skew was 0.640 ns at slow, over the limit.
 The SRAM clock pins are kept out of the skew set and their advance is reported as a design
 figure.
 
@@ -200,10 +200,11 @@ The stage-1 bank's clock leads its registers by 0.120 ns at slow and 0.076 ns at
 R3, not 0.3 ns, which raises its need at fast to 0.45 - 0.076 + 0.05 = 0.42 ns.
 
 The specification's limit for hold buffers is under 2% of the cell area of each level and
-of the flat block. They take 0.723% of the engine's (R4), 3.858% of the top's (15,827 um2, R11) and 1.326% of the
-flat block's (R11). Most of the top's sit on the header and pass-through registers, whose
-inputs have a minimum delay of 0 ns and whose clock branch is early, and some come from the
-hold repair on the routed wires. In R7 they took 2.325% of the top's.
+of the flat block. They take 0.723% of the engine's (R4), 2.975% of the top's (12,263.5 um2, R12) and 1.158% of the
+flat block's (R12). Most of the top's sit in front of the pass-through's two stages, the
+merge's engine result registers, the header registers, the counter memories' write data and
+the ring's returned data. With hold repaired at 0.1 ns in hand they took 3.858% of the top's
+in R11, and 2.325% in R7.
 
 Static IR drop
 ==============
@@ -218,7 +219,7 @@ the pins.
 Level       Budget   VDD                 VSS                 Run
 ==========  =======  ==================  ==================  =====
 pcl_engine  1.5%     0.033% (0.40 mV)    0.034% (0.41 mV)    R1
-top         1.5%     0.322% (3.86 mV)    0.360% (4.31 mV)    R10
+top         1.5%     0.354% (4.24 mV)    0.303% (3.63 mV)    R12
 ==========  =======  ==================  ==================  =====
 
 R3 read 2.268% on the top's VSS, on a layout with shorts and a grid whose north partitions'
@@ -253,8 +254,7 @@ block from 4 x 16,641 + 26,627 = 93,191 synthesized cells to 122,949 placed.
 Figures of the next run
 =======================
 
-The top's clock and hold-buffer figures come from R11 and its IR drop from R10, the others
-from R3. Take the next figures from these targets and update the tables above.
+The top's clock, hold-buffer and IR-drop figures come from R12, the others from R3. Take the next figures from these targets and update the tables above.
 
 =================================================  ================================
 Figures                                            Make target

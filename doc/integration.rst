@@ -10,9 +10,10 @@ south edges. This guide gives what you need for that. The ports and their behavi
 described in the interface description, and the timing, clock and supply budgets in the
 budgets guide (STEWARTIA-PCL budgets).
 
-The clock figures come from the last layout of the top, run R11, and the engine's from run
-R4, whose layout R11 built again unchanged. R11's top routes with no fault; its sign-off run
-is summed up in the project's status (STEWARTIA-PCL, section Status). Figures
+The clock figures come from the last layout of the top, run R12, and the engine's from run
+R4, whose layout R11 and R12 built again unchanged. R12's top routes with no fault and its
+whole sign-off run says SIGNOFF PASS, as does the engine's; both are summed up in the
+project's status (STEWARTIA-PCL, section Status). Figures
 marked R3 come from the top's first layout, before the spine was planned again, and are kept
 where no later sign-off run has replaced them. Take new ones from the make targets named with
 each table.
@@ -57,7 +58,7 @@ east   980.20 to 1,106.51        rst_n, scan_en, test_mode, scan_in[11:0],    27
 east   1,107.51 to 1,234.83      pt_out[263:0]                                264
 east   1,235.83 to 1,362.14      res_valid, res_type[1:0], res_tag[7:0],      75
                                  res_action[63:0]
-south  x 1,416.96 (R11)          clk, on Metal4                               1
+south  x 1,416.96 (R12)          clk, on Metal4                               1
 =====  ========================  ===========================================  =====
 
 That is 595 pins on the west edge, 366 on the east edge and clk alone on the south edge.
@@ -68,7 +69,7 @@ the results in one group. The pass-through runs straight across the spine, with 
 pt_out in the same band and bit order. The reset and test pins share the east edge with
 the results, below the pass-through.
 
-The exact position and layer of each pin come from the block's abstract. On R11's abstract
+The exact position and layer of each pin come from the block's abstract. On R12's abstract
 ``make check-lef-pins`` found all 962 signal pins on the die edge, on their side and layer.
 
 ``make check-lef-pins`` reads the abstract and fails if any pin lies off the die edge or
@@ -132,14 +133,14 @@ your tree to the figures below, or take them from the block's Liberty views, whi
 its clock tree paths at each corner.
 
 ======================================  ===========  ===========
-Clock figure (run R11)                  slow         fast
+Clock figure (run R12)                  slow         fast
 ======================================  ===========  ===========
-mean arrival at the top's registers     3.272 ns     1.392 ns
-mean arrival at the input registers     2.932 ns     1.258 ns
-earliest sink, a clock-gate pin         2.086 ns     0.911 ns
-latest sink                             3.410 ns     1.446 ns
-tap arrivals                            1.170 to     0.510 to
-                                        1.174 ns     0.512 ns
+mean arrival at the top's registers     3.336 ns     1.477 ns
+mean arrival at the input registers     3.049 ns     1.345 ns
+earliest sink, a clock-gate pin         2.136 ns     0.965 ns
+latest sink                             3.508 ns     1.544 ns
+tap arrivals                            1.219 to     0.564 to
+                                        1.229 ns     0.566 ns
 ======================================  ===========  ===========
 
 The figures come from ``make clock-report`` and ``make tap-report``, which writes them as a
@@ -281,23 +282,23 @@ figure.
 ==================================  =====================================================  ==============================
 Item                                Figure                                                 Next figure from
 ==================================  =====================================================  ==============================
-spine congestion                    12,123 gcell tracks over at global route, 5% of the    ``make check-spine-tracks``,
+spine congestion                    11,810 gcell tracks over at global route, 5% of the    ``make check-spine-tracks``,
                                     die over capacity, with no fault at detailed route     ``make layout-stewartia_pcl``
-                                    (R11)
-setup at sign-off                   -0.506 ns at slow in func on 79 endpoints, TNS         ``make signoff-stewartia_pcl``
-                                    -11.31 ns (R11); flat timing on the flow's own
-                                    extraction passes (+0.308 ns)
-slew at sign-off                    one pin 94 ps over its limit at slow (R11)             ``make signoff-stewartia_pcl``
-hold buffers of the top             3.858% of its cell area against under 2% (R11)         ``make check-hold-buffers``
+                                    (R12)
+spine track plan                    118% of the tracks planned at its busiest cut          ``make check-spine-tracks``
+                                    against 80% (R12)
+hold buffers of the top             2.975% of its cell area against under 2% (R12)         ``make check-hold-buffers``
 H-tree layers                       the trunk in the south channel runs on Metal4, not     ``make check-htree``
-                                    TopMetal1, and three branches have 26 to 64 um on
-                                    Metal4 (R11)
+                                    TopMetal1, and the centre and west branches have 32
+                                    to 81 um off their layers (R12)
 shapes past the outline             abstract obstruction 0.63 um below the south edge      ``make check-lef-pins``
-                                    (R11)
+                                    (R12)
+engine SPEF and timing views        the flow's own extraction, with the platform's via     ``make layout-pcl_engine``
+                                    resistance and nominal capacitance: estimates (R11)
 ==================================  =====================================================  ==============================
 
-The top routes with no fault from run R9 on, and R10's and R11's sign-off runs pass DRC,
-LVS, antenna, IR drop and gate-level simulation. Its timing views and SPEF come from the
-flow's extraction, which reads the routed wires with less resistance and capacitance than
-sign-off's slow corner, so treat the slow views' setup figures as optimistic by about
-0.8 ns on the longest wires of the spine.
+The top routes with no fault from run R9 on. R12's whole sign-off run passes every check,
+setup (+0.255 ns) and hold (+0.095 ns) in every mode and corner among them. The top's SPEF
+and timing views read the wires as sign-off's corners do; the engine's do not, so treat the
+engine's slow view as optimistic on its longest wires (its own sign-off passes with
++0.593 ns of setup).

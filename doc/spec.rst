@@ -561,8 +561,19 @@ tracks rather than of pin access.
 Over the top's hit-counter memories only Metal5 and TopMetal1 are free, and
 TopMetal1 is blocked there for signal wires, so that wires cross a counter
 straight on Metal5 and turn beside it. After the detailed route, both levels
-repair on the extracted wires: the engine slew and load, the top slew, load,
-setup (aiming at +0.3 ns) and hold, and the changed nets are routed again.
+repair on the extracted wires and route the changed nets again: the engine
+slew and load; the top slew, load, setup and hold. The top's repair reads the
+wires as the sign-off corners do, with the kit's via resistance and the
+extracted capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+one. It works in up to four rounds, which resize cells for setup with 0.1 ns in
+hand, buffer only nets whose slew breaks the limit less a margin (20% of the
+limit, 60% in the third round), repair hold with 0.05 ns in hand, and end once
+setup keeps its margin.
+
+Every signal port of the top but the clock and the test straps meets one
+buffer beside its pin. The scan stitch after global placement joins each
+chain's ends to its scan ports, and a step after it puts back the buffer of
+each port that the stitch left bare.
 
 Sizes
 -----

@@ -59,6 +59,18 @@ T31    T30 with slew and load repaired there too, and setup aimed     69.7%   63
 T32    T31 with setup aimed at +0.9 ns there, slew and load at        69.7%   63.3%   12,123     5%      +0.35   0
        40% and 30% in hand
 T33    T31 with the kit's own extraction rules named for that stage   69.7%   63.3%   12,123     5%      +0.31   0
+T34    T31 reading the wires as sign-off's corners do, repair         69.7%   63.3%   12,123     5%      --      831
+       with buffering
+T35    T34 in rounds that only resize for setup; third round          69.7%   63.3%   12,123     5%      +0.21   0
+       buffers nets over 40% of the slew limit, fourth resizes
+T36    T35's buffering round first                                    69.7%   63.3%   12,123     5%      --      560
+T37    T35's four rounds in one stage                                 69.7%   63.3%   12,123     5%      +0.11   0
+T38    T37 with hold repair at 0.05 ns in that stage                  69.7%   63.3%   12,123     5%      +0.10   0
+T39    T38 with hold repair at 0.05 ns at the tree and global route   69.7%   63.3%   12,123     5%      +0.11   0
+T40    T39 with a buffer on each bare signal port after the stitch    69.6%   63.1%   11,833     5%      --      541
+T41    T40 with the rounds ending once setup has its margin, and      69.6%   63.1%   11,833     5%      +0.14   0
+       the route going on where a round leaves faults
+T42    T41 with the port buffer behind the port's own net             69.7%   63.2%   11,810     5%      +0.17   0
 =====  =============================================================  ======  ======  =========  ======  ======  ==========
 
 The router rests once a start leaves as many faults as the one before, so the last column is
@@ -234,3 +246,46 @@ gain on those paths, and naming the kit's own extraction rules for the stage (T3
 figures exactly, so neither was kept. The flow at the commit of this paragraph is T31's, and
 run R11 is its full layout.
 
+
+Sign-off's reading of the wires
+-------------------------------
+
+Sign-off's extraction of R11 was matched in a session of the flow on R11's layout, with the
+func constraints and ideal clocks. Its SPEF read there gives -0.604 ns at slow. The flow's
+extraction, written and read back, gives +0.211 ns; with the via resistance of the kit's
+technology LEF (20 ohms a cut on Via1 to Via4, where the platform's RC settings give 2) it
+gives -0.088 ns, and with the capacitance scaled by 1.12, as sign-off's slow corner scales its
+extraction (0.88 at fast), -0.651 ns. Read so, with the flow's constraints and the built
+tree, R11's layout gives -0.484 ns against sign-off's -0.509 ns in the same session and
+sign-off's own -0.506 ns. The flow's earlier stages were not the cause: the global route's
+estimate of R11 moves from +0.238 to +0.193 ns with the kit's vias, since the slow paths are
+routed wires two to six times their distance, on cells too weak for such loads (the worst,
+from the header type register to a west key register, runs 3,394 um for 1,467 um apart).
+
+The stage after the detailed route now reads the wires so (trials T34 to T41, ``slack`` in
+the table is its own reading after the stage, at slow in func). Repairing with buffering, as
+before, put in 2,291 buffers, and the router left 831 faults (T34). Repairing by resizing
+alone took T35 from -1.25 ns to -0.09 ns in one round and -0.08 ns in a second; buffering in
+the setup repair then put in 1,990 buffers and ended at -0.26 ns, and again 2,882 with 2,456
+faults. Buffering only the nets whose slew was over 40% of the limit (842 buffers) took it to
++0.06 ns, and a fourth round of resizing to +0.21 ns; at 30% of the limit (1,632 buffers) the
+router left 901 faults, and the buffering round first left 560 (T36). T37 ran the four rounds
+in one stage (+0.11 ns), and sign-off's slack and electrical checks on T37 read setup +0.161
+ns and hold +0.108 ns. Its hold buffers rose to 4.219% of the cell area; with hold repaired
+at 0.05 ns in the stage (T38) they took 3.578%, and at the tree and global route as well
+(T39) 2.984%, with the same slack.
+
+Sign-off's electrical check on T37 then found two ports that meet logic with no buffer
+(hdr_valid and scan_out[3]); R11 had them too, hidden under the pending row of the slew
+miss. The scan stitch after global placement joins each chain's last flop to its scan_out
+port, which drops the port buffer, and hdr_valid had none. A step after the stitch now puts a
+buffer on each bare signal port (9 ports: hdr_valid, scan_in[0] to [3], scan_out[0] to [3]).
+With it (T40) the routed top read -0.90 ns, the first round of resizing took it to +0.14 ns,
+and the third round's 872 buffers left the router with 541 faults. The rounds now end once
+setup has its margin, and a route left with faults goes on for up to two more calls (T41):
+T41 met after one round, and sign-off's slack and electrical checks on it pass every item,
+setup +0.119 ns and hold +0.115 ns. Its full layout then failed sign-off's structure check:
+the step had put each port on a new net in front of its buffer and left the port's old net,
+whose name the netlist gives the port, to the buffer's other side, so hdr_valid had two
+drivers and scan_in[0] to [3] were unread. The port now keeps its net and the cells move to a
+new one behind the buffer (T42). Run R12 is T42's full layout.
