@@ -35,6 +35,8 @@ R9   stewartia_pcl  GDS, own checks      -0.536 fl  -2.165    -0.044 fl  5% die 
 R10  stewartia_pcl  GDS, sign-off        -0.572     -14.61    +0.115     5% die     0        6,638,004 die  top_spine_replan.rst
 R11  pcl_engine     GDS, sign-off PASS   +0.593     0         +0.075     --         0        1,362,626 die  top_spine_replan.rst
 R11  stewartia_pcl  GDS, sign-off OPEN   -0.506     -11.31    +0.115     5% die     0        6,638,004 die  top_spine_replan.rst
+R12  stewartia_pcl  GDS, sign-off PASS   +0.255     0         +0.095     5% die     0        6,638,004 die  top_spine_replan.rst
+V1   both           clean build, PASS    +0.255     0         +0.095     5% die     0        6,638,004 die  README.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
@@ -132,3 +134,30 @@ slow corner reads the routed wires with about 2.2 times the resistance and 1.12 
 capacitance of the flow's extraction. A CI run from a clean clone of the same commit laid out
 the same top and ended with 30 passed, 3 listed misses and 0 failed.
 
+Run R12 is the flow of commit ``053b0f8``, trial T42: the repair after the detailed route reads
+the routed wires as the sign-off corners do and repairs in rounds that resize for setup and
+buffer only nets with slow slews, the hold margins are 0.05 ns, and each signal port of the
+top is behind a buffer. The top was laid out on 4 threads and gave T42's layout exactly. The
+router ends with no fault, after two repair rounds (the repair's own reading +0.17 ns setup,
++0.11 ns hold). Its whole sign-off run says SIGNOFF PASS with 30 checks (excerpt in
+``signoff_r12_stewartia_pcl.txt``, figures recorded in ``signoff.csv``): setup +0.255 ns and hold
++0.095 ns over every mode and corner, IR drop 0.35% on VDD and 0.30% on VSS, 110.2 mW at the
+typical corner. The engine is R11's, unchanged. Flat timing, now on the top's typical SPEF with
+the kit's via resistance, passes (setup +0.359 ns, hold +0.046 ns); register skew is 0.476 ns at
+slow and 0.209 ns at fast, the tap spread 10 ps and 2 ps; the top's hold buffers are 2.975% of
+its cell area (flat 1.158%); the H-tree check fails on eight items and the spine plan at 118%.
+A first layout of this flow (T41's, with the port buffers in front of the ports' nets) was
+stopped in its sign-off run when the structure check failed, and is not in the table.
+
+Run V1 is ``make signoff THREADS=4`` from a clean clone of commit ``21b3bcc`` (R12's flow, with
+the pending list that R12's sign-off run reads), brought to ``fae64c0`` before its sign-off
+steps so that the record check reads R12's figures; the commits between change only
+``runs/signoff.csv``. It synthesized, laid out and checked both levels again and gave the same
+DEF files as R11's engine and R12's top, the same own-check figures, and SIGNOFF PASS at both
+levels, the record check included (the lock check was not applicable there, since that clone
+has no locked limits beside it). ``make handoff`` in the same clone then wrote all 24 views and
+passed the abstract pin check; 22 of them are byte for byte those of R12's hand-off, and the
+two GDS files differ in their bytes (they were not compared shape by shape).
+
+A CI run of ``fae64c0`` from a clean clone (4 threads) ended with 30 passed, 3 listed misses
+(the spine plan, the hold buffers and the H-tree check) and 0 failed, in about 50 minutes.

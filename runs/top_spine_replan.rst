@@ -71,6 +71,8 @@ T40    T39 with a buffer on each bare signal port after the stitch    69.6%   63
 T41    T40 with the rounds ending once setup has its margin, and      69.6%   63.1%   11,833     5%      +0.14   0
        the route going on where a round leaves faults
 T42    T41 with the port buffer behind the port's own net             69.7%   63.2%   11,810     5%      +0.17   0
+T43    R12 with the early input branch 0.45 ns ahead, not 0.25        69.4%   63.4%   11,704     5%      +0.10   0
+T44    R12 with the early input branch 0.6 ns ahead                   69.5%   63.1%   11,732     5%      +0.14   0
 =====  =============================================================  ======  ======  =========  ======  ======  ==========
 
 The router rests once a start leaves as many faults as the one before, so the last column is
@@ -289,3 +291,19 @@ the step had put each port on a new net in front of its buffer and left the port
 whose name the netlist gives the port, to the buffer's other side, so hdr_valid had two
 drivers and scan_in[0] to [3] were unread. The port now keeps its net and the cells move to a
 new one behind the buffer (T42). Run R12 is T42's full layout.
+
+Hold buffers after R12
+----------------------
+
+R12's tap report shows the early input group leading the other registers by only 0.139 ns on
+the mean at slow and 0.070 ns at fast, against the 0.25 ns that the H-tree script asks of the
+input branch. Asking 0.45 ns (T43) cut the hold buffers that the tree and global-route stages
+put in from 613 and 258 (T39's flow) to 276 and 237, and the routed top ended with 822 hold
+cells, 2.349% of its cell area against R12's 2.975%; the repair met setup after four rounds
+(+0.10 ns by its own reading). Asking 0.6 ns (T44) gave 2.340% and met after one round
+(+0.14 ns). Neither was signed off or kept in this landing, and both stay above 2%. In T43
+the header registers and the pass-through's first stage need no hold cells any more, but the
+pass-through's second stage, which the earlier first stage now feeds sooner, takes 247 of the
+817 named hold cells, the counter memories' write data and address 246, the merge's engine
+result registers 108 and the ring's returned data 101.
+
