@@ -131,8 +131,18 @@ define handoff_file
 	@echo "handoff: $(2) from $(1)"
 endef
 
+# The engine's own SPEF and views stay the flow's extraction, which the top's
+# layout reads. For the hand-off the routed engine is extracted once more as
+# the sign-off corners read it, with the top's capacitance factors.
+ENGINE_HANDOFF_SPEF := $(ENGINE_FLOW)/handoff/6_final.spef
+ENGINE_CAP_SCALE := slow 1.12 fast 0.88
+
 handoff: views-stewartia_pcl
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	$(ENGINE_MAKE) run RCX_RULES_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  CORNER_CAP_SCALE="$(ENGINE_CAP_SCALE)" EXTRACT_SPEF=$(ENGINE_HANDOFF_SPEF) \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/extract_routed.tcl RUN_LOG_NAME_STEM=handoff_extract > /dev/null || \
+	  { echo "handoff: pcl_engine extraction FAILED, see $(ENGINE_FLOW)/logs/ihp-sg13g2/pcl_engine/base/handoff_extract.log"; exit 1; }
 	@for mode in $(HANDOFF_MODES); do \
 	  $(ENGINE_VIEW_RUN) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_MODE_SDC=$(PROJECT_DIR)/constraints/pcl_engine/$$mode.sdc \
 	    RUN_LOG_NAME_STEM=handoff_$$mode > /dev/null || \
@@ -143,8 +153,8 @@ handoff: views-stewartia_pcl
 	  echo "handoff: $$mode constraints of both levels written"; \
 	done
 	@{ echo "# STEWARTIA-PCL hand-off views"; \
-	  echo "# The top's SPEF files read the wires as the sign-off corners do: the technology LEF's via resistance, capacitance x1.12 at slow and x0.88 at fast."; \
-	  echo "# The engine's one SPEF is the flow's extraction (the platform's via resistance, nominal capacitance) for all three corners: an estimate."; \
+	  echo "# The SPEF files read the wires as the sign-off corners do: the technology LEF's via resistance, capacitance x1.12 at slow and x0.88 at fast."; \
+	  echo "# The engine's SPEF files are extracted for the hand-off in the same way. Its Liberty views come from the flow's own extraction (the platform's via resistance, nominal capacitance), which the top's layout reads: estimates."; \
 	  echo "# Liberty views have no port drivers. Mode constraints hold the drivers and loads, with the port budgets tied to the slow corner's registers."; \
 	  printf 'file\tview\tlevel\tcorner or mode\tsource\ttarget\n'; } > $(HANDOFF_MANIFEST)
 	$(call handoff_file,$(TOP_RESULTS)/6_final.gds,stewartia_pcl.gds,gds with the four partitions merged,stewartia_pcl,all,layout-stewartia_pcl)
@@ -162,7 +172,9 @@ handoff: views-stewartia_pcl
 	$(call handoff_file,$(TOP_RESULTS)/6_final_slow.spef,stewartia_pcl_slow.spef,spef,stewartia_pcl,slow,layout-stewartia_pcl)
 	$(call handoff_file,$(TOP_RESULTS)/6_final.spef,stewartia_pcl_typ.spef,spef,stewartia_pcl,typ,layout-stewartia_pcl)
 	$(call handoff_file,$(TOP_RESULTS)/6_final_fast.spef,stewartia_pcl_fast.spef,spef,stewartia_pcl,fast,layout-stewartia_pcl)
-	$(call handoff_file,$(ENGINE_RESULTS)/6_final.spef,pcl_engine.spef,spef,pcl_engine,slow typ fast,layout-pcl_engine)
+	$(call handoff_file,$(ENGINE_FLOW)/handoff/6_final_slow.spef,pcl_engine_slow.spef,spef,pcl_engine,slow,handoff)
+	$(call handoff_file,$(ENGINE_FLOW)/handoff/6_final.spef,pcl_engine_typ.spef,spef,pcl_engine,typ,handoff)
+	$(call handoff_file,$(ENGINE_FLOW)/handoff/6_final_fast.spef,pcl_engine_fast.spef,spef,pcl_engine,fast,handoff)
 	$(call handoff_file,$(TOP_RESULTS)/6_final.def,stewartia_pcl.def,def,stewartia_pcl,all,layout-stewartia_pcl)
 	$(call handoff_file,$(ENGINE_RESULTS)/6_final.def,pcl_engine.def,def,pcl_engine,all,layout-pcl_engine)
 	$(call handoff_file,$(TOP_RESULTS)/stewartia_pcl_func.sdc,stewartia_pcl_func.sdc,sdc,stewartia_pcl,func,handoff)
