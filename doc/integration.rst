@@ -249,8 +249,7 @@ pcl_engine_CORNER.lib                   the partition's timing at each corner   
 stewartia_pcl.v, pcl_engine.v           routed netlists, with the top instantiating     ``layout``
                                         pcl_engine four times
 stewartia_pcl_CORNER.spef               the block's extracted wires at each corner      ``layout-stewartia_pcl``
-pcl_engine.spef                         the partition's extracted wires, one file for   ``layout-pcl_engine``
-                                        every corner (an estimate, see below)
+pcl_engine_CORNER.spef                  the partition's extracted wires at each corner  ``handoff``
 stewartia_pcl.def, pcl_engine.def       routed layouts                                  ``layout``
 stewartia_pcl_MODE.sdc                  the block's constraints of each mode            ``handoff``
 pcl_engine_MODE.sdc                     the partition's constraints of each mode        ``handoff``
@@ -264,11 +263,12 @@ corner, without port drivers, so that a driver's delay does not enter every arc.
 SPEF files read the wires as the sign-off corners do: the via resistance of the kit's
 technology LEF (the platform's RC settings give a tenth of it), and the capacitance of the
 kit's one extraction model, taken as is at typ, with 12% added at slow (max RC) and 12% taken
-off at fast (min RC). The block's Liberty views are written from them. The partition's SPEF
-is the flow's own extraction, with the platform's via resistance and the nominal
-capacitance, for all three corners, and its Liberty views come from it: its figures are
-estimates, optimistic at slow on long wires. The partition's own sign-off extracts its wires
-afresh and passes. The mode constraints are written from the routed layout with the
+off at fast (min RC). The block's Liberty views are written from them. ``make handoff``
+extracts the routed partition in the same way for its SPEF files. The partition's Liberty
+views, which the top's layout reads, come from the flow's own extraction, with the
+platform's via resistance and the nominal capacitance: their figures are estimates,
+optimistic at slow on long wires. The partition's own sign-off extracts its wires afresh and
+passes. The mode constraints are written from the routed layout with the
 drivers and loads of the specification, and their port budgets are tied to a register whose
 arrival lies nearest the mean at the slow corner.
 
@@ -293,12 +293,12 @@ H-tree layers                       the trunk in the south channel runs on Metal
                                     to 81 um off their layers (R12)
 shapes past the outline             abstract obstruction 0.63 um below the south edge      ``make check-lef-pins``
                                     (R12)
-engine SPEF and timing views        the flow's own extraction, with the platform's via     ``make layout-pcl_engine``
+engine timing views                 the flow's own extraction, with the platform's via     ``make layout-pcl_engine``
                                     resistance and nominal capacitance: estimates (R11)
 ==================================  =====================================================  ==============================
 
 The top routes with no fault from run R9 on. R12's whole sign-off run passes every check,
-setup (+0.255 ns) and hold (+0.095 ns) in every mode and corner among them. The top's SPEF
-and timing views read the wires as sign-off's corners do; the engine's do not, so treat the
-engine's slow view as optimistic on its longest wires (its own sign-off passes with
-+0.593 ns of setup).
+setup (+0.255 ns) and hold (+0.095 ns) in every mode and corner among them. Both levels' SPEF
+files and the top's timing views read the wires as sign-off's corners do; the engine's timing
+views do not, so treat the engine's slow view as optimistic on its longest wires (its own
+sign-off passes with +0.593 ns of setup).

@@ -155,9 +155,11 @@ steps so that the record check reads R12's figures; the commits between change o
 ``runs/signoff.csv``. It synthesized, laid out and checked both levels again and gave the same
 DEF files as R11's engine and R12's top, the same own-check figures, and SIGNOFF PASS at both
 levels, the record check included (the lock check was not applicable there, since that clone
-has no locked limits beside it). ``make handoff`` in the same clone then wrote all 24 views and
-passed the abstract pin check; 22 of them are byte for byte those of R12's hand-off, and the
-two GDS files differ in their bytes (they were not compared shape by shape).
+has no locked limits beside it). ``make handoff`` in the same clone, brought to ``5da8560``
+(which adds the engine's SPEF for each corner to the hand-off and changes nothing that the
+layouts or sign-off read), then wrote all 26 views and passed the abstract pin check; 24 of
+them are byte for byte those of R12's hand-off, and the two GDS files differ in their bytes
+(they were not compared shape by shape).
 
 A CI run of ``fae64c0`` from a clean clone (4 threads) ended with 30 passed, 3 listed misses
 (the spine plan, the hold buffers and the H-tree check) and 0 failed, in about 50 minutes.
