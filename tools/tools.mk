@@ -13,6 +13,10 @@ EQUIV_CMD ?= eqcheck
 OPENROAD_EXE ?= /usr/local/bin/laypnr
 export OPENROAD_EXE
 
+# laypnr's hold repair pads ends that already meet the hold margin, against
+# crosstalk and variation, unless it is told to mend only the ends that miss
+export HOLD_REPAIR_MISSED_ONLY ?= -hold_missed_only
+
 # kit views that the equivalence check reads
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIV_LIBS ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
