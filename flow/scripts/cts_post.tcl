@@ -14,7 +14,8 @@ if { [env_var_exists_and_non_empty SRAM_CLOCK_ADVANCE] } {
 
 # Repair setup and hold, then legalize
 estimate_parasitics -placement
-repair_timing_helper
+set hold_args [expr { [env_var_exists_and_non_empty HOLD_REPAIR_ARGS] ? $::env(HOLD_REPAIR_ARGS) : {} }]
+repair_timing_helper {*}$hold_args
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

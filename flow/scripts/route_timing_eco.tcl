@@ -12,6 +12,7 @@
 # CORNER_CAP_SCALE (max RC at the slow corner, min RC at the fast one).
 set ::eco_rules $::env(ECO_RCX_RULES)
 set ::eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+set ::eco_hold_args [expr { [env_var_exists_and_non_empty HOLD_REPAIR_ARGS] ? $::env(HOLD_REPAIR_ARGS) : {} }]
 
 source [file join $::env(PROJECT_ROOT) flow scripts corner_parasitics.tcl]
 
@@ -69,7 +70,7 @@ proc eco_round { label slew_margin } {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::eco_hold_args
   detailed_placement
   global_route -end_incremental
   eco_route
@@ -80,6 +81,7 @@ proc eco_round { label slew_margin } {
 eco_parasitics $::eco_rules $::eco_spef
 eco_report "routed"
 report_check_types -max_slew -max_capacitance -violators
+
 set round 0
 foreach slew_margin $::env(ECO_ROUNDS) {
   if { [eco_met] } {
@@ -91,4 +93,17 @@ foreach slew_margin $::env(ECO_ROUNDS) {
 }
 if { ![eco_met] } {
   puts "route timing eco: not met after $round rounds"
+}
+
+# Take out the hold cells that the routed wires do not need, and repair again
+# only if that broke a limit
+if { [env_var_exists_and_non_empty ECO_HOLD_RECOVERY_GUARD] } {
+  source [file join $::env(PROJECT_ROOT) flow scripts hold_recovery.tcl]
+  if { ![eco_met] } {
+    incr round
+    eco_round "round $round, after hold recovery" [lindex $::env(ECO_ROUNDS) end]
+  }
+  if { ![eco_met] } {
+    puts "route timing eco: not met after hold recovery"
+  }
 }

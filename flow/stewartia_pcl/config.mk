@@ -139,6 +139,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
+# Hold repair mends only the ends that miss the margin. Left to itself the
+# router's repair also pads ends that meet it, which put about 600 cells into
+# each routed repair round (the option comes with the tool settings).
+export HOLD_REPAIR_ARGS = $(HOLD_REPAIR_MISSED_ONLY)
 # Repair keeps a fifth of each slew and load limit in hand for the extracted wires
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
@@ -181,3 +185,7 @@ export ECO_ROUTE_RETRIES = 2
 export ECO_CAP_MARGIN = 20
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.05
+# Once the repair meets, the hold cells that the routed wires can spare at
+# every corner are taken out, keeping the hold margin and 0.02 ns for the wire
+# that replaces each. About 80% of R12's hold cells had that much in hand.
+export ECO_HOLD_RECOVERY_GUARD = 0.02
