@@ -40,8 +40,9 @@ set_dont_use -quiet {
 }
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
-# Read the RTL; the top takes the engine as a hardened block
-if {$level eq "stewartia_pcl"} {
+# Read the RTL; the top takes the engine as a hardened block, unless SYNTH_FLAT asks for
+# the engines inside, as the mutant proofs do
+if {$level eq "stewartia_pcl" && ![info exists ::env(SYNTH_FLAT)]} {
     read_rtl -top $level -blackbox pcl_engine {*}$rtl_files
 } else {
     read_rtl -top $level {*}$rtl_files

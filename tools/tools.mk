@@ -112,3 +112,4 @@ $(addprefix equiv-final-,$(SYNTH_LEVELS)): equiv-final-%:
 .PHONY: tool-commands
 tool-commands:
 	@echo $(firstword $(SYNTH_CMD)) $(firstword $(SIM_CMD)) $(firstword $(EQUIV_CMD)) $(notdir $(OPENROAD_EXE))
+include $(TOOLS_DIR)/mutant_equiv.mk
