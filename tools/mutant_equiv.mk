@@ -2,7 +2,7 @@
 
 MUTANT_DIR ?= $(PROJECT_DIR)/tests/mutants
 MUTANT_WORK ?= $(BUILD_DIR)/mutant_equiv
-MUTANT_NAMES := $(basename $(notdir $(wildcard $(MUTANT_DIR)/*.patch)))
+MUTANT_NAMES := $(basename $(notdir $(filter-out %.both.patch,$(wildcard $(MUTANT_DIR)/*.patch))))
 MUTANT_BUDGET_S ?= 900
 
 # The interface description holds scan_en and test_mode at 0 in function, and the
@@ -10,37 +10,38 @@ MUTANT_BUDGET_S ?= 900
 MUTANT_JOB_KEYS = "mode: reset" "reset: {rst_n: 0}" "reset_cycles: 8" "constants: {scan_en: 0, test_mode: 0}" \
   "golden_x: free" "control_rule: off" "coarse_cells: true" "clock: ['clk']"
 
+# keys for a weaker claim, such as "unset_registers: chosen_after_reset"
+MUTANT_EXTRA_KEYS ?=
+
 .PHONY: mutant-equiv $(addprefix mutant-equiv-,$(MUTANT_NAMES))
 
 mutant-equiv: $(addprefix mutant-equiv-,$(MUTANT_NAMES))
 
-# reference of the unchanged RTL, flat with the engines inside
-$(MUTANT_WORK)/golden/golden.v: $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
-	@echo "mutant-equiv: flat reference of stewartia_pcl"
-	@mkdir -p $(@D)
-	@cd $(PROJECT_DIR) && $(SYNTH_CMD) ref --top stewartia_pcl $(addprefix --lib ,$(EQUIV_LIBS)) -o $@ \
-	  --findings $(@D)/golden.findings $(RTL_FILES) > $(@D)/ref.log 2>&1 || \
-	  { echo "mutant-equiv: reference FAILED, see $(@D)/ref.log"; rm -f $@; exit 1; }
-
-# Patch a copy of the RTL, synthesize it flat and prove it against the reference from reset.
-# Exit 0 is a proof, 1 a difference (waves in diff.vcd) and 2 no answer within the budget.
-$(addprefix mutant-equiv-,$(MUTANT_NAMES)): mutant-equiv-%: $(MUTANT_WORK)/golden/golden.v
+# Patch a copy of the RTL, synthesize it flat and prove it against a flat reference of the RTL
+# from reset. NAME.both.patch, where it exists, goes into both sides first. Exit 0 is a proof,
+# 1 a difference (waves in diff.vcd) and 2 no answer within the budget.
+$(addprefix mutant-equiv-,$(MUTANT_NAMES)): mutant-equiv-%:
 	@echo "mutant-equiv: $* from tests/mutants/$*.patch"
-	@work=$$(realpath $(MUTANT_WORK))/$*; \
-	rm -rf $$work && mkdir -p $$work/equiv/in && cp -r $(PROJECT_DIR)/rtl $$work/rtl && \
+	@work=$$(realpath -m $(MUTANT_WORK))/$*; both=$(MUTANT_DIR)/$*.both.patch; \
+	rm -rf $$work && mkdir -p $$work/equiv/in $$work/golden && cp -r $(PROJECT_DIR)/rtl $$work/golden/rtl && \
+	if [ -f $$both ]; then echo "mutant-equiv: $* with $*.both.patch on both sides"; \
+	  patch -s -p1 -d $$work/golden < $$both || { echo "mutant-equiv: $* patch FAILED"; exit 1; }; fi; \
+	cp -r $$work/golden/rtl $$work/rtl && \
 	patch -s -p1 -d $$work < $(MUTANT_DIR)/$*.patch || { echo "mutant-equiv: $* patch FAILED"; exit 1; }; \
+	cd $$work/golden && $(SYNTH_CMD) ref --top stewartia_pcl $(addprefix --lib ,$(EQUIV_LIBS)) -o $$work/equiv/in/golden.v \
+	  --findings $$work/golden.findings $(RTL_FILES) > $$work/ref.log 2>&1 || \
+	  { echo "mutant-equiv: $* reference FAILED, see $$work/ref.log"; exit 1; }; \
 	cd $(PROJECT_DIR) && SYNTH_FLAT=1 $(SYNTH_CMD) $(abspath $(TOOLS_DIR))/synth.tcl stewartia_pcl $$work/synth $(THREADS) \
 	  $(addprefix $$work/,$(RTL_FILES)) > $$work/synth.log 2>&1 || \
 	  { echo "mutant-equiv: $* synthesis FAILED, see $$work/synth.log"; exit 1; }; \
-	cp -r $(MUTANT_WORK)/golden/golden.v $(MUTANT_WORK)/golden/golden.v.boxes $$work/synth/synth.v $$work/synth/stages \
-	  $$work/equiv/in/ && \
+	cp -r $$work/synth/synth.v $$work/synth/stages $$work/equiv/in/ && \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/golden.v', 'in/golden.v.boxes']"; \
 	  echo "  - ['in/synth.v', 'in/golden.v.boxes']"; \
 	  echo "verilog_design1_top: 'stewartia_pcl'"; \
 	  echo "verilog_design2_top: 'stewartia_pcl'"; \
 	  echo "liberty_files: [$$(realpath $(EQUIV_LIBS) | sed "s/.*/'&'/" | paste -sd, -)]"; \
-	  for key in $(MUTANT_JOB_KEYS); do echo "$$key"; done; \
+	  for key in $(MUTANT_JOB_KEYS) $(MUTANT_EXTRA_KEYS); do echo "$$key"; done; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(MUTANT_BUDGET_S)"; \
