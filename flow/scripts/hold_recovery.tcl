@@ -63,24 +63,11 @@ foreach inst [$block getInsts] {
   lappend chains $chain
 }
 
-# Choose the cells that each chain's worst path can spare at every corner.
-# Chains in front of a macro or partition pin stay, because sign-off found the
-# joined wire at a partition input over the antenna ratio (252.68 against 200
-# in R13's first layout) where the flow's own antenna check passed it.
+# Choose the cells that each chain's worst path can spare at every corner
 set removed {}
 set removed_names [dict create]
 set kept 0
 foreach chain $chains {
-  set block_pin 0
-  foreach sink [[[hold_output [lindex $chain end]] getNet] getITerms] {
-    if { [$sink isInputSignal] && [[[$sink getInst] getMaster] isBlock] } {
-      set block_pin 1
-    }
-  }
-  if { $block_pin } {
-    incr kept [llength $chain]
-    continue
-  }
   set end_pin [get_pins [[lindex $chain end] getName]/[[[hold_output [lindex $chain end]] getMTerm] getName]]
   set budgets {}
   set delays {}

@@ -107,3 +107,8 @@ if { [env_var_exists_and_non_empty ECO_HOLD_RECOVERY_GUARD] } {
     puts "route timing eco: not met after hold recovery"
   }
 }
+
+# Check the antennas again, as sign-off reads the block pins
+if { [env_var_equals ECO_BLOCK_PIN_ANTENNAS 1] } {
+  source [file join $::env(PROJECT_ROOT) flow scripts block_pin_antennas.tcl]
+}

@@ -189,3 +189,6 @@ export ECO_HOLD_MARGIN = 0.05
 # every corner are taken out, keeping the hold margin and 0.02 ns for the wire
 # that replaces each. About 80% of R12's hold cells had that much in hand.
 export ECO_HOLD_RECOVERY_GUARD = 0.02
+# Then the antennas are checked again with each block input's gate area on
+# every layer, as sign-off reads it, and bridged where that breaks a rule
+export ECO_BLOCK_PIN_ANTENNAS = 1
