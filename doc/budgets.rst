@@ -200,11 +200,13 @@ The stage-1 bank's clock leads its registers by 0.120 ns at slow and 0.076 ns at
 R3, not 0.3 ns, which raises its need at fast to 0.45 - 0.076 + 0.05 = 0.42 ns.
 
 The specification's limit for hold buffers is under 2% of the cell area of each level and
-of the flat block. They take 0.723% of the engine's (R4), 2.975% of the top's (12,263.5 um2, R12) and 1.158% of the
-flat block's (R12). Most of the top's sit in front of the pass-through's two stages, the
-merge's engine result registers, the header registers, the counter memories' write data and
-the ring's returned data. With hold repaired at 0.1 ns in hand they took 3.858% of the top's
-in R11, and 2.325% in R7.
+of the flat block. They take 0.723% of the engine's (R4), 0.796% of the top's (3,191.5 um2,
+R13) and 0.737% of the flat block's (R13). Release 1.0's top (R12) had 2.975%, most of it the
+router's padding of ends that already met the 0.05 ns margin and cells from the tree and
+global-route stages that the routed wires did not need (``runs/top_spine_replan.rst``). R13's
+hold repair mends only the ends under the margin, and the cells that the routed paths can
+spare are taken out after the routed repair, keeping the margin and 0.02 ns. R13's sign-off
+hold slack is +0.033 ns, against R12's +0.095 ns.
 
 Static IR drop
 ==============

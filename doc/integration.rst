@@ -287,7 +287,8 @@ spine congestion                    11,810 gcell tracks over at global route, 5%
                                     (R12)
 spine track plan                    118% of the tracks planned at its busiest cut          ``make check-spine-tracks``
                                     against 80% (R12)
-hold buffers of the top             2.975% of its cell area against under 2% (R12)         ``make check-hold-buffers``
+hold buffers of the top             2.975% of its cell area against under 2% in release    ``make check-hold-buffers``
+                                    1.0 (R12); 0.796% in R13, not yet signed off whole
 H-tree layers                       the trunk in the south channel runs on Metal4, not     ``make check-htree``
                                     TopMetal1, and the centre and west branches have 32
                                     to 81 um off their layers (R12)

@@ -37,6 +37,7 @@ R11  pcl_engine     GDS, sign-off PASS   +0.593     0         +0.075     --     
 R11  stewartia_pcl  GDS, sign-off OPEN   -0.506     -11.31    +0.115     5% die     0        6,638,004 die  top_spine_replan.rst
 R12  stewartia_pcl  GDS, sign-off PASS   +0.255     0         +0.095     5% die     0        6,638,004 die  top_spine_replan.rst
 V1   both           clean build, PASS    +0.255     0         +0.095     5% die     0        6,638,004 die  README.rst
+R13  stewartia_pcl  GDS, sign-off part  +0.157     0         +0.033     5% die     0        6,638,004 die  top_spine_replan.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
@@ -160,6 +161,15 @@ has no locked limits beside it). ``make handoff`` in the same clone, brought to 
 layouts or sign-off read), then wrote all 26 views and passed the abstract pin check; 24 of
 them are byte for byte those of R12's hand-off, and the two GDS files differ in their bytes
 (they were not compared shape by shape).
+
+Run R13 is the flow of commit ``2e45c1f`` on 4 threads: hold repair mends only the ends under
+the margin, the hold cells that the routed paths can spare are taken out after the routed
+repair, and the antennas are checked again with each block input's gate area on every layer.
+The top's hold cells take 0.796% of its cell area (flat 0.737%), against 2.975% in R12. Only
+sign-off's structure, antenna, routing, slack and electrical checks were run on it (all pass,
+setup +0.157 ns, hold +0.033 ns); the two layouts before it, from commits ``b06a79f`` and
+``7fb186c``, failed the whole run's antenna check on one wire into a partition pin, and the
+second run was stopped before DRC. A whole sign-off run of R13 is not done.
 
 A CI run of ``fae64c0`` from a clean clone (4 threads) ended with 30 passed, 3 listed misses
 (the spine plan, the hold buffers and the H-tree check) and 0 failed, in about 50 minutes.

@@ -73,6 +73,12 @@ T41    T40 with the rounds ending once setup has its margin, and      69.6%   63
 T42    T41 with the port buffer behind the port's own net             69.7%   63.2%   11,810     5%      +0.17   0
 T43    R12 with the early input branch 0.45 ns ahead, not 0.25        69.4%   63.4%   11,704     5%      +0.10   0
 T44    R12 with the early input branch 0.6 ns ahead                   69.5%   63.1%   11,732     5%      +0.14   0
+T45    R12's route, hold repair mending only the ends under the       69.7%   63.2%   11,810     5%      +0.15   0
+       margin, spare hold cells taken out after the repair
+T46    R12 from the tree on with T45's hold repair                    69.8%   63.9%   12,993     5%      +0.11   0
+T47    T46 with the hold cells in front of block pins kept            69.8%   63.9%   12,993     5%      +0.11   0
+R13    T46 with the antennas checked again at block pins after the     69.8%   63.9%   12,993     5%      +0.11   0
+       routed repair
 =====  =============================================================  ======  ======  =========  ======  ======  ==========
 
 The router rests once a start leaves as many faults as the one before, so the last column is
@@ -306,4 +312,95 @@ the header registers and the pass-through's first stage need no hold cells any m
 pass-through's second stage, which the earlier first stage now feeds sooner, takes 247 of the
 817 named hold cells, the counter memories' write data and address 246, the merge's engine
 result registers 108 and the ring's returned data 101.
+
+Where the hold cells came from
+------------------------------
+
+Each hold cell of R12's routed top was timed with sign-off's extraction, at the slow and fast
+corners, on the worst path through it. For 843 of its 1,077 hold cells (8,608 of 12,264 um2)
+that path could lose the cell's delay and still keep 0.07 ns of hold slack: all of those in
+front of the pass-through's first stage, the header registers, the merge's engine result
+registers and the ring's returned data, half of those at the counter memories' write data,
+and a fifth of those at the pass-through's second stage. Two causes put them there:
+
+* The router's hold repair pads every end that meets the margin narrowly, against crosstalk
+  and variation, for up to 3% of the cell area where a clock is skewed on purpose (the early
+  input branch is). Its log says so in each call, for instance:
+
+  .. code-block:: text
+
+     59 endpoints meet hold too narrowly for coupling and variation. They are padded for up to
+     0.6 % of the area (3 % under skew on purpose)
+
+  In R12 the routed repair's first round put in 201 hold cells with one end under 0 and a
+  worst slack of -0.003 ns. The sign-off corners read no crosstalk, and the 0.05 ns margin
+  already allows for the difference between the flow's and sign-off's readings (0.012 ns on
+  T37).
+* The tree and global-route stages repair on estimated wires and clock arrivals, and their
+  cells stay when the routed layout no longer needs them.
+
+The top's hold repair now mends only the ends under the margin (the router's option for this
+is set with the tool settings), and once the routed repair meets, a step takes out each hold
+cell whose delay the worst path through it can spare at both corners, keeping the margin and
+0.02 ns for the wire that replaces it. A cell on a path that already lost cells of another
+chain is charged their delay too. The joined nets are routed again, and a repair round runs
+if a limit broke.
+
+===========================  =============  ============  =============  =============
+Figure                       R12            T45           T46            T47
+===========================  =============  ============  =============  =============
+Hold cells at the tree       575            (R12's)       402            402
+Hold cells at global route   263            (R12's)       367            367
+Routed repair, first round   201            2             1              1
+Hold cells taken out         --             618           544            469
+Hold cells, routed top       1,093          229           230            305
+Share of the top's area      2.975%         0.809%        0.796%         1.016%
+Routed repair's own reading  +0.17/+0.11    +0.15/+0.06   +0.11/+0.04    +0.11/+0.07
+Sign-off setup/hold (ns)     +0.255/+0.095  not run       +0.157/+0.033  not run
+===========================  =============  ============  =============  =============
+
+T45 ran the routed repair alone on R12's unrepaired route. T46 laid out the top from the tree
+on; sign-off's slack, electrical and structure checks pass on it. The hold slack that sign-off
+reads falls from +0.095 to +0.033 ns, since the cells that kept the rest are gone. The
+routed repair's figures are its own reading of setup and hold after its last route. In T45 the
+step's first form, which let hold repair run after taking the cells out, put 588 of them back
+by padding, and leaving the padding on in the routed rounds kept the top at 2.518%.
+A first count took each chain's budget alone, and two chains on one path then used the same
+slack twice: one counter write-data pin came out at +0.01 ns against the +0.07 ns foreseen.
+The full layout of T46's flow gave T46's DEF exactly, and its whole sign-off run failed one
+check, which was then stopped before DRC:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 257 s
+           fail nets: 1 nets break an antenna rule: u_config_master.ring_out_data[2] on Metal2
+           at u_engine0/ring_in_data[2] (ratio 252.68, at most 200.00)
+
+Keeping the hold cells in front of macro and partition pins (T47, 1.016% of the top's area)
+did not change it: the net has no hold cell. The router had run 228 um of Metal2 across the
+spine into the partition pin. The partition's abstract states each input's gate area on
+Metal3, where the partition's own wire first reaches a gate, so the flow's antenna check takes
+the Metal2 as harmless, while sign-off's check counts the gate area on every layer. A step at
+the end of the routed repair now gives each block input its gate area on every layer, checks
+the antennas and bridges what breaks with metal alone, since sign-off gives the diodes beside
+the pins no credit. It found this net and cleared it with one bridge. The hold cells in front
+of block pins are taken out again, as in T46. Run R13 is that flow's full layout (commit
+``2e45c1f``): 0.796% of the top's area in hold cells, the routed repair's own reading +0.11 ns
+setup and +0.04 ns hold.
+
+The H-tree's trunk
+------------------
+
+The global router takes the trunk (clk_htree_root, trunk_1 and trunk_2, most of trunk_3) up
+Metal4 between the two south partitions, whatever the clock layer range says. On R12's tree
+it did so with the range at Metal5 to TopMetal1 (as the flow sets it), with TopMetal1's
+capacity adjustment at 0 instead of 0.15, with the trunk's double-width rule taken off, and
+with the channel's TopMetal1 VDD and VSS straps deleted (four global routes of the placed
+tree, each 15 seconds). With the straps gone it reached TopMetal1 for 30 to 40 um at a time and
+went back to Metal4. North of the south partitions (y above 970 um) the same nets take
+TopMetal1. So the channel's power pair, which the pending list named as the cause, is not what
+keeps the trunk off its layer: the router holds clock nets to the range only as a preference.
+The detailed router found free TopMetal1 tracks in the channel at x 1,408.22, 1,417.34 and
+1,426.46 um in R12. Routing the trunk by script as fixed wires before the global route is the
+remaining fix, and it is not done.
 
