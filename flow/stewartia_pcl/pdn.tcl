@@ -15,11 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # carry no rail current and would cost signal tracks where the spine is shortest of them.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-# TopMetal1 runs in VDD and VSS pairs 9.7 um apart, one pair in the middle of
-# each channel, so that both supplies of the north partitions reach the spine's
-# grid. With the pair at half the pitch, only VDD fell in the channel, and the
-# VSS of the north half joined the rest only through its own block pins.
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 51.4 -spacing 7.5 -starts_with POWER
+# TopMetal1 runs in VDD and VSS pairs, one pair in each channel, so that both
+# supplies of the north partitions reach the spine's grid. With the pair at half
+# the pitch, only VDD fell in the channel, and the VSS of the north half joined
+# the rest only through its own block pins. The pair stands at the channel's
+# edges, 1.82 um from each partition, and leaves the 16.92 um between them to the
+# clock trunk, whose double-width wire needs 9.84 um. With the pair 9.7 um apart
+# in the middle of the channel, the global router found no TopMetal1 room in the
+# channel and took the trunk up Metal4 (runs R3 to R13).
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 46.6 -spacing 16.92 -starts_with POWER
 add_pdn_stripe -grid top -layer TopMetal2 -width 4.0 -pitch 50.0 -offset 10.0
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
@@ -34,7 +38,7 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 # pitch leave Metal5 over a counter about 60 more tracks than 2 um straps at 25.2.
 define_pdn_grid -name counter -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist -halo {2 2 2 2}
 add_pdn_stripe -grid counter -layer Metal5 -width 1.0 -pitch 37.38 -offset 4.0 -spacing 10.6
-add_pdn_stripe -grid counter -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 51.4 -spacing 7.5 -starts_with POWER
+add_pdn_stripe -grid counter -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 46.6 -spacing 16.92 -starts_with POWER
 add_pdn_connect -grid counter -layers {Metal4 Metal5}
 add_pdn_connect -grid counter -layers {Metal5 TopMetal1}
 add_pdn_connect -grid counter -layers {TopMetal1 TopMetal2}
