@@ -9,6 +9,24 @@ proc hold_cell { inst } {
   return [regexp {^hold[0-9]+$} [$inst getName]]
 }
 
+proc hold_input { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Tell whether a pin's net reaches a port of the block
+proc hold_port_net { iterm } {
+  if { $iterm eq "" } {
+    return 0
+  }
+  set net [$iterm getNet]
+  return [expr { $net ne "NULL" && [llength [$net getBTerms]] > 0 }]
+}
+
 proc hold_output { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -23,6 +41,7 @@ set block [ord::get_db_block]
 
 # Find the chains of hold cells, each from the cell that a logic cell drives
 set chains {}
+set pinned [dict create]
 foreach inst [$block getInsts] {
   if { ![hold_cell $inst] } {
     continue
@@ -61,6 +80,13 @@ foreach inst [$block getInsts] {
     lappend chain [lindex $cells 0]
   }
   lappend chains $chain
+  # A cell next to a port stays, since it is then the port's only buffer
+  if { [hold_port_net [hold_input [lindex $chain 0]]] } {
+    dict set pinned [[lindex $chain 0] getName] 1
+  }
+  if { [hold_port_net [hold_output [lindex $chain end]]] } {
+    dict set pinned [[lindex $chain end] getName] 1
+  }
 }
 
 # Choose the cells that each chain's worst path can spare at every corner
@@ -121,6 +147,10 @@ foreach chain $chains {
   }
   foreach inst [lreverse $chain] {
     set name [$inst getName]
+    if { [dict exists $pinned $name] } {
+      incr kept
+      continue
+    }
     set spare 1
     dict for {corner_name budget} $budgets {
       if { [dict get $delays $corner_name $name] > $budget } {
@@ -138,7 +168,7 @@ foreach chain $chains {
     dict set removed_names $name [[[hold_output $inst] getMTerm] getName]
   }
 }
-puts "hold recovery: [llength $chains] chains, [llength $removed] hold cells to take out, $kept kept"
+puts "hold recovery: [llength $chains] chains, [llength $removed] hold cells to take out, $kept kept ([dict size $pinned] beside ports)"
 
 if { [llength $removed] > 0 } {
   global_route -start_incremental
