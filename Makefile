@@ -231,6 +231,13 @@ pictures:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_PNG=$(TOP_FLOW)/stewartia_pcl_route.png \
 	  IMAGE_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(ENGINE_RESULTS)/pcl_engine.lef" \
 	  openroad -no_splash -exit $(PROJECT_DIR)/flow/stewartia_pcl/image.tcl
+	$(SPINE_PICTURE_PYTHON) $(PROJECT_DIR)/scripts/congestion_picture.py --def $(TOP_RESULTS)/6_final.def \
+	  --lef $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(ENGINE_RESULTS)/pcl_engine.lef \
+	  --report $(TOP_FLOW)/reports/ihp-sg13g2/stewartia_pcl/base/congestion.rpt \
+	  --window 0 900 2833.92 1442 --out $(TOP_FLOW)/stewartia_pcl_spine_congestion.png
+
+# The congestion picture needs KLayout's Python module
+SPINE_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Checks run on every landing
 ci:
