@@ -86,6 +86,9 @@ foreach bterm [$block getBTerms] {
   set py [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
   $buffer setLocation $px $py
   $buffer setPlacementStatus PLACED
+  # The placement repair takes out buffers that it finds idle, and it took the
+  # scan input ports' buffers in runs R13 and R14; a don't-touch keeps them
+  $buffer setDoNotTouch 1
   puts "port buffers: $name ($io) gets [$buffer getName]"
   incr added
 }
