@@ -131,10 +131,14 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 # The H-tree script builds the trunk, branches and stubs to the four partition
 # clock pins, the register and counter branches, and the register tree, then
 # leaves the flow's own tree-builder call nothing to build. The register branch
-# is balanced to a tap arrival plus the engine's insertion at the slow corner
-# (1.97 to 2.25 ns in the engine's tree).
+# is balanced to a tap arrival plus the engine's mean insertion at the slow
+# corner: 1.93 ns from the partition pin to the engine's registers in the flat
+# clock report of run R14 (1.85 to 2.10 ns). Balanced to 2.1 ns, the late end of
+# that range, the top's registers came 0.22 ns after the engines' and the input
+# registers led the mean arrival by 0.009 ns instead of the planned 0.25 ns,
+# which left flat hold at the header pins 0.007 ns short at the fast corner.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/htree.tcl
-export ENGINE_CLOCK_INSERTION ?= 2.1
+export ENGINE_CLOCK_INSERTION ?= 1.93
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export LEVEL_SDC = $(SDC_FILE)
