@@ -20,9 +20,10 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 # the pitch, only VDD fell in the channel, and the VSS of the north half joined
 # the rest only through its own block pins. The pair stands at the channel's
 # edges, 1.82 um from each partition, and leaves the 16.92 um between them to the
-# clock trunk, whose double-width wire needs 9.84 um. With the pair 9.7 um apart
-# in the middle of the channel, the global router found no TopMetal1 room in the
-# channel and took the trunk up Metal4 (runs R3 to R13).
+# clock trunk. With the pair 9.7 um apart in the middle of the channel, 7.5 um
+# between the wires held one legal TopMetal1 track, the global router counted
+# no TopMetal1 room in the channel, and it took the trunk up Metal4 (runs R3 to
+# R13).
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 46.6 -spacing 16.92 -starts_with POWER
 add_pdn_stripe -grid top -layer TopMetal2 -width 4.0 -pitch 50.0 -offset 10.0
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
