@@ -10,9 +10,9 @@ south edges. This guide gives what you need for that. The ports and their behavi
 described in the interface description, and the timing, clock and supply budgets in the
 budgets guide (STEWARTIA-PCL budgets).
 
-The clock figures come from the last layout of the top, run R12, and the engine's from run
-R4, whose layout R11 and R12 built again unchanged. R12's top routes with no fault and its
-whole sign-off run says SIGNOFF PASS, as does the engine's; both are summed up in the
+The clock figures come from the last layout of the top, run R15, and the engine's from run
+R4, whose layout R11 built again unchanged. R15's top routes with no fault and its whole
+sign-off run says SIGNOFF PASS, as does the engine's; both are summed up in the
 project's status (STEWARTIA-PCL, section Status). Figures
 marked R3 come from the top's first layout, before the spine was planned again, and are kept
 where no later sign-off run has replaced them. Take new ones from the make targets named with
@@ -133,14 +133,15 @@ your tree to the figures below, or take them from the block's Liberty views, whi
 its clock tree paths at each corner.
 
 ======================================  ===========  ===========
-Clock figure (run R12)                  slow         fast
+Clock figure (run R15)                  slow         fast
 ======================================  ===========  ===========
-mean arrival at the top's registers     3.336 ns     1.477 ns
-mean arrival at the input registers     3.049 ns     1.345 ns
-earliest sink, a clock-gate pin         2.136 ns     0.965 ns
-latest sink                             3.508 ns     1.544 ns
-tap arrivals                            1.219 to     0.564 to
-                                        1.229 ns     0.566 ns
+mean arrival at the top's registers     3.186 ns     1.397 ns
+(input registers included)
+mean arrival at the input registers     2.921 ns     1.304 ns
+earliest sink, a clock-gate pin         2.144 ns     0.964 ns
+latest sink                             3.329 ns     1.454 ns
+tap arrivals                            1.228 to     0.563 to
+                                        1.230 ns     0.567 ns
 ======================================  ===========  ===========
 
 The figures come from ``make clock-report`` and ``make tap-report``, which writes them as a
@@ -282,16 +283,16 @@ figure.
 ==================================  =====================================================  ==============================
 Item                                Figure                                                 Next figure from
 ==================================  =====================================================  ==============================
-spine congestion                    11,810 gcell tracks over at global route, 5% of the    ``make check-spine-tracks``,
+spine congestion                    12,129 gcell tracks over at global route, 5% of the    ``make check-spine-tracks``,
                                     die over capacity, with no fault at detailed route     ``make layout-stewartia_pcl``
-                                    (R12)
+                                    (R15)
 spine track plan                    118% of the tracks planned at its busiest cut          ``make check-spine-tracks``
-                                    against 80% (R12)
-hold buffers of the top             2.975% of its cell area against under 2% in release    ``make check-hold-buffers``
-                                    1.0 (R12); 0.796% in R13, not yet signed off whole
-H-tree layers                       the trunk in the south channel runs on Metal4, not     ``make check-htree``
-                                    TopMetal1, and the centre and west branches have 32
-                                    to 81 um off their layers (R12)
+                                    against 80% (R15)
+hold buffers of release 1.0         2.975% of the top's cell area against under 2% in      ``make check-hold-buffers``
+                                    release 1.0 (R12); 0.921% in R15, signed off after it
+H-tree layers                       trunk_3 has 200 um on Metal4 near the spine, two       ``make check-htree``
+                                    branches 22 to 29 um on Metal4, and three nets run
+                                    stretches at default width (R15)
 shapes past the outline             abstract obstruction 0.63 um below the south edge      ``make check-lef-pins``
                                     (R12)
 engine timing views                 the flow's own extraction, with the platform's via     ``make layout-pcl_engine``

@@ -538,9 +538,10 @@ top        Metal1 to TopMetal1  Metal1 rails, Metal5 and TopMetal1 straps in  To
 =========  ===================  ============================================  ===========
 
 The top keeps TopMetal2 for power. The SRAMs' VDDARRAY supply joins VDD. The
-top's TopMetal1 straps run in VDD and VSS pairs 9.7 um apart at a 75.6 um
-pitch, with one pair in the middle of the channel, so that both supplies of the
-north and south partitions join the spine's grid. Over each hit-counter memory,
+top's TopMetal1 straps run in VDD and VSS pairs 16.92 um apart at a 75.6 um
+pitch, with one pair in each channel, each wire 1.82 um from its partition, so
+that both supplies of the north and south partitions join the spine's grid and
+the middle of the channel stays free for the clock trunk. Over each hit-counter memory,
 Metal5 straps 1 um wide at a 37.38 um pitch cross its Metal4 supply pins, one
 VDD strap over its short VDD! pins and four over its VDDARRAY! pins.
 
@@ -728,7 +729,7 @@ Three branches start beside the centre buffer: the register branch
 branch (clk_htree_memories), which feeds a buffer beside each counter's clock
 pin through mirrored buffers at the west and east branch ends. A chain of
 sg13g2_buf_2 delay buffers ahead of each branch balances the registers to a tap
-arrival plus the engine's insertion (``ENGINE_CLOCK_INSERTION``, 2.1 ns), the
+arrival plus the engine's mean insertion (``ENGINE_CLOCK_INSERTION``, 1.93 ns), the
 input registers to 0.25 ns less (``HTREE_INPUT_ADVANCE``), and the counters to
 0.3 ns ahead of the registers on their data pins. The nets of the delay chains
 take the H-tree's rule like the rest of the tree. The script finds

@@ -37,7 +37,9 @@ R11  pcl_engine     GDS, sign-off PASS   +0.593     0         +0.075     --     
 R11  stewartia_pcl  GDS, sign-off OPEN   -0.506     -11.31    +0.115     5% die     0        6,638,004 die  top_spine_replan.rst
 R12  stewartia_pcl  GDS, sign-off PASS   +0.255     0         +0.095     5% die     0        6,638,004 die  top_spine_replan.rst
 V1   both           clean build, PASS    +0.255     0         +0.095     5% die     0        6,638,004 die  README.rst
-R13  stewartia_pcl  GDS, sign-off part  +0.157     0         +0.033     5% die     0        6,638,004 die  top_spine_replan.rst
+R13  stewartia_pcl  GDS, sign-off PASS   +0.157     0         +0.033     5% die     0        6,638,004 die  top_spine_replan.rst
+R14  stewartia_pcl  GDS, sign-off FAIL   +0.114     0         +0.054     5% die     0        6,638,004 die  top_spine_replan.rst
+R15  stewartia_pcl  GDS, sign-off PASS   +0.119     0         +0.047     5% die     0        6,638,004 die  top_spine_replan.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
@@ -169,7 +171,24 @@ The top's hold cells take 0.796% of its cell area (flat 0.737%), against 2.975% 
 sign-off's structure, antenna, routing, slack and electrical checks were run on it (all pass,
 setup +0.157 ns, hold +0.033 ns); the two layouts before it, from commits ``b06a79f`` and
 ``7fb186c``, failed the whole run's antenna check on one wire into a partition pin, and the
-second run was stopped before DRC. A whole sign-off run of R13 is not done.
+second run was stopped before DRC. A later whole sign-off run of R13 with ``--record`` said
+SIGNOFF PASS with 30 checks (``runs/signoff_r13_stewartia_pcl.txt``, static IR drop 0.37%).
+
+Run R14 is the flow of commit ``e1065cf``: the channel's TopMetal1 power pair stands at the
+channel's edges, which puts three of the four trunk nets on TopMetal1 (trial T48), and the
+hold recovery keeps a hold cell next to a port. Its whole sign-off run failed the electrical
+check on scan_in[2], whose port buffer the placement repair had taken out, and its flat hold
+missed by 0.007 ns at the fast corner on header inputs.
+
+Run R15 is the flow of commit ``8847503`` on 4 threads: the step's port buffers are don't-touch,
+and the top's register branch is balanced to the engine's mean clock insertion of 1.93 ns
+instead of 2.1 ns. Its whole sign-off run with ``--record`` says SIGNOFF PASS with 30 checks
+(setup +0.119 ns, hold +0.047 ns, static IR drop 0.30%; ``runs/signoff_r15_stewartia_pcl.txt``).
+Flat timing passes (setup +0.165 ns, hold +0.062 ns), the hold cells take 0.921% of the top's
+area (flat 0.761%), and six items of the H-tree check fail (R13 ten). A CI run of commit
+``7bc6061`` from a clean clone made the same top DEF and ended with 31 passed, 2 listed misses
+(the spine plan and the H-tree check) and 0 failed in 33 minutes. The engine's layout is still
+R4's, as laid out again by R11.
 
 A CI run of ``fae64c0`` from a clean clone (4 threads) ended with 30 passed, 3 listed misses
 (the spine plan, the hold buffers and the H-tree check) and 0 failed, in about 50 minutes.

@@ -391,16 +391,109 @@ setup and +0.04 ns hold.
 The H-tree's trunk
 ------------------
 
-The global router takes the trunk (clk_htree_root, trunk_1 and trunk_2, most of trunk_3) up
-Metal4 between the two south partitions, whatever the clock layer range says. On R12's tree
-it did so with the range at Metal5 to TopMetal1 (as the flow sets it), with TopMetal1's
-capacity adjustment at 0 instead of 0.15, with the trunk's double-width rule taken off, and
-with the channel's TopMetal1 VDD and VSS straps deleted (four global routes of the placed
-tree, each 15 seconds). With the straps gone it reached TopMetal1 for 30 to 40 um at a time and
-went back to Metal4. North of the south partitions (y above 970 um) the same nets take
-TopMetal1. So the channel's power pair, which the pending list named as the cause, is not what
-keeps the trunk off its layer: the router holds clock nets to the range only as a preference.
-The detailed router found free TopMetal1 tracks in the channel at x 1,408.22, 1,417.34 and
-1,426.46 um in R12. Routing the trunk by script as fixed wires before the global route is the
-remaining fix, and it is not done.
+Up to R13 the global router took the trunk (clk_htree_root, trunk_1 and trunk_2, most of
+trunk_3) up Metal4 between the two south partitions, whatever the clock layer range says.
+On R12's tree it did so with the range at Metal5 to TopMetal1 (as the flow sets it), with
+TopMetal1's capacity adjustment at 0 instead of 0.15, with the trunk's double-width rule
+taken off, and with the channel's TopMetal1 VDD and VSS wires deleted (four global routes of
+the placed tree, each 15 seconds). This record first read that as the router holding clock
+nets to their range only as a preference. That reading was wrong: the probe that deleted the
+power pair left its vias, whose TopMetal1 pads still filled the channel's middle. Global
+routes of R13's placed tree (each about 12 seconds) show the cause:
+
+==============================================================  ===========================
+Global route of R13's placed tree                               Trunk (root, 1, 2) on
+==============================================================  ===========================
+As the flow runs it                                             Metal4
+Metal2 and Metal4 capacity taken away in the channel            Metal4
+The trunk's nets given Metal5 to TopMetal1 alone                Metal4
+Unlimited capacity on every layer                               TopMetal1
+The south-east partition moved 21.6 um east                     TopMetal1, beside the pair
+Every power wire and via in the channel deleted                 TopMetal1
+==============================================================  ===========================
+
+So the router counted no TopMetal1 room in the channel. The pair stood in its middle, 9.7 um
+apart (VDD 1,411.1 to 1,413.3 um, VSS 1,420.8 to 1,423.0 um), and the partitions' abstracts
+block TopMetal1 up to the channel's edges. Between the two wires the kit's TopMetal1 tracks
+(2.28 um pitch) hold one legal track, at 1,417.34 um, for a wire of TopMetal1's own width and
+spacing, which the H-tree's rule keeps on that layer; the router, which lays its upper-layer
+tracks in step with the straps, counted none. A capacity cut on TopMetal1 at the
+channel's edges later left T48's global route the same to the last overflowed track, so the
+router does not take such region cuts, and the second line says nothing either way.
+
+Trial T48 stands the pair at the channel's edges, 1.82 um from each partition and 16.92 um
+apart, with the same pitch over the spine and the counters. Its global route put root,
+trunk_1 and trunk_2 on TopMetal1 and overflowed 11,600 gcell tracks (R13 12,993); the routed
+top has the three on TopMetal1 (288 to 290 um each). trunk_3 kept 102 um of Metal4 between
+its buffer near the channel's top end and the spine. The global router took it up the gcell
+column beside the VDD wire (x 1,404 to 1,411 um), where it counts TopMetal1 room that the
+kit's tracks do not have (the one track there, at 1,410.50 um, lies 1.18 um from the VDD wire,
+under the 1.64 um spacing), and it had also dropped the net's rule in its congestion rounds;
+the detailed router found no track there and went up Metal4 in the next column. Trial T49
+put both wires of the pair at the channel's east edge instead: the global route took root,
+trunk_1 and trunk_2 back to Metal4 (287 um each) and overflowed 12,760 tracks, so T48's places
+stand. Run R15 (below) routes trunk_3 with 200 um of Metal4 on the same path.
+
+The taper failures of the H-tree check come from the same rule dropping. The global router
+drops the double-width rule of clk_htree_registers, inputs, memories and west_2, among other
+clock nets, where it overflows in the spine beside the west inner counter; the detailed router
+then draws those stretches at default width, which the check counts as tapered more than 5 um
+from a pin. clk_htree_east_2 and west_2 turn 22 to 29 um on Metal4 near their stub buffers in
+R15; why the router leaves Metal5 there was not traced.
+
+===========================  ===========  ===========  ===========
+H-tree check (routed)        R13          R14          R15
+===========================  ===========  ===========  ===========
+Trunk nets on plan           0 of 4       3 of 4       3 of 4
+Branch nets off plan         1            3            2
+Nets tapered beyond 5 um     5            4            3
+Failures                     10           8            6
+===========================  ===========  ===========  ===========
+
+Run R14 and the engine's clock insertion
+----------------------------------------
+
+Run R14 is the flow of commit ``e1065cf`` (T48's grid, and the hold recovery keeping a hold
+cell next to a port). Its whole sign-off run failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   27 of 28 items passed, 684 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[2]
+
+The step after global placement buffers every bare port, scan_in[2] among them, and the
+placement repair took the four scan input ports' buffers out again; in R13 a hold cell
+happened to stand at scan_in[2]. The step's buffers are now don't-touch (commit ``0a19453``).
+
+R14's flat timing also missed hold by 0.007 ns at the fast corner, on header inputs
+(hdr_data[89], [9], [8] and nine more), which the top alone read at +0.064 ns. The port
+budgets count from the mean clock arrival of the registers that a session sees; flat, that is
+mostly the engines' 17,208 registers. The flat clock report gave the engines' registers 1.85
+to 2.10 ns after their partition pin, 1.93 ns on the mean, while the H-tree balanced the top's
+registers to a tap plus 2.1 ns, the late end of that range. The top's registers came 0.22 ns
+after the engines' on the mean, and the input registers, balanced to 0.25 ns less, led the
+mean of all registers by 0.009 ns instead of the planned 0.25 ns. Trial T50, R14's placement
+with the branch balanced to 1.93 ns (commit ``8847503``), gave flat hold +0.078 ns at fast
+and setup +0.126 ns at slow, with the input registers 0.319 ns ahead.
+
+===============================  =============  =============  =============
+Figure                           R13            R14            R15
+===============================  =============  =============  =============
+Global route overflow (tracks)   12,993         11,600         12,129
+Hold cells, share of top area    0.796%         1.607%         0.921%
+Sign-off setup/hold (ns)         +0.157/+0.033  +0.114/+0.054  see runs
+Flat setup/hold (ns)             +0.234/+0.024  +0.149/-0.007  +0.165/+0.062
+Input registers ahead of mean    --             0.009 ns       0.250 ns
+Insertion slow/fast (ns)         3.523/1.552    3.509/1.547    3.329/1.454
+Register skew slow/fast (ns)     0.495/0.219    0.429/0.194    0.421/0.157
+SRAM advances in window (slow)   23 of 24       23 of 24       24 of 24
+===============================  =============  =============  =============
+
+Run R15 is the flow of commit ``8847503`` with both changes, on 4 threads: the input registers
+lead the mean by 0.250 ns at slow (0.100 ns at fast), every counter SRAM's advance falls in
+its 0.2 to 0.4 ns window, and the flat and own checks pass but for the spine plan and the
+H-tree check. Its whole sign-off run says SIGNOFF PASS with 30 checks (setup +0.119 ns, hold
++0.047 ns, static IR drop 0.30%, ``runs/signoff_r15_stewartia_pcl.txt``), and a CI run of commit
+``7bc6061`` from a clean clone laid out the same top DEF, byte for byte, and ended with 31
+passed, the two listed misses and 0 failed in 33 minutes.
 
