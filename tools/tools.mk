@@ -17,6 +17,9 @@ export OPENROAD_EXE
 # crosstalk and variation, unless it is told to mend only the ends that miss
 export HOLD_REPAIR_MISSED_ONLY ?= -hold_missed_only
 
+# the routers' hook that holds nets to a range of layers (hold_net_layers)
+export NET_LAYERS_HOOK ?= $(abspath $(TOOLS_DIR))/net_layers.tcl
+
 # kit views that the equivalence check reads
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIV_LIBS ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
