@@ -181,6 +181,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
 # the cell area in hold buffers, 0.05 ns 3.0% (trials T37 to T39). On trial
 # T37 these extracted corners read setup 0.05 ns below sign-off and hold
 # 0.012 ns above it.
+# The detailed route, and the repair rounds after it, hold the H-tree to its
+# planned layers again, as the global route does
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/htree_layers.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_timing_eco.tcl
 export ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export CORNER_CAP_SCALE = slow 1.12 fast 0.88
