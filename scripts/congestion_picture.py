@@ -81,8 +81,12 @@ def main():
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
-    index = view.load_layout(args.def_file, options, True)
-    view.active_cellview().layout().assign(layout)
+    # Hand the layout that was read above to the view: loading the DEF a second
+    # time in the view crashed KLayout on the routed top of run R16
+    index = view.create_layout(True)
+    cellview = view.cellview(index)
+    cellview.layout().assign(layout)
+    cellview.cell_name = cellview.layout().top_cell().name
     view.max_hier()
     view.clear_layers()
     for layer_index in layout.layer_indexes():
