@@ -18,12 +18,14 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 # TopMetal1 runs in VDD and VSS pairs, one pair in each channel, so that both
 # supplies of the north partitions reach the spine's grid. With the pair at half
 # the pitch, only VDD fell in the channel, and the VSS of the north half joined
-# the rest only through its own block pins. The pair stands at the channel's
-# edges, 1.82 um from each partition, and leaves the 16.92 um between them to the
-# clock trunk. With the pair 9.7 um apart in the middle of the channel, 7.5 um
-# between the wires held one legal TopMetal1 track, the global router counted
-# no TopMetal1 room in the channel, and it took the trunk up Metal4 (runs R3 to
-# R13).
+# the rest only through its own block pins. The offset and spacing put the
+# pair 1.82 um from each partition's edge line, 16.92 um apart, which is where
+# it stands over the spine. In the two channels the routed layout has the pair
+# in the middle instead (VDD at x 1,415.06 um, VSS at 1,419.62 um), which leaves
+# the legal TopMetal1 track at 1,410.50 um to the clock trunk. With the pair 9.7
+# um apart in the middle of the channel (runs R3 to R13), 7.5 um between the
+# wires held one legal TopMetal1 track, the global router counted no TopMetal1
+# room in the channel, and it took the trunk up Metal4.
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 46.6 -spacing 16.92 -starts_with POWER
 add_pdn_stripe -grid top -layer TopMetal2 -width 4.0 -pitch 50.0 -offset 10.0
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
