@@ -130,13 +130,13 @@ engine's insertion. Paths between the levels therefore see matched clocks.
 ======================================  =====================  ==============================
 Quantity                                Budget                 Reached
 ======================================  =====================  ==============================
-tap spread over the four clk pins       120 ps                 2 ps slow, 3 ps fast (R15)
-tap arrival, clk pin to partition pin   set by the H-tree      1.228 to 1.230 ns slow (R15)
-engine insertion, its pin to registers  1.93 ns                1.931 ns mean, slow (R15)
-insertion, clk pin to any sink          at most 5.1 ns         3.329 ns slow, 1.454 ns fast (R15)
-skew over register clock pins, flat     0.6 ns                 0.421 ns slow, 0.157 ns fast (R15)
+tap spread over the four clk pins       120 ps                 3 ps slow, 3 ps fast (R16)
+tap arrival, clk pin to partition pin   set by the H-tree      1.245 to 1.247 ns slow (R16)
+engine insertion, its pin to registers  1.93 ns                1.932 ns mean, slow (R16)
+insertion, clk pin to any sink          at most 5.1 ns         3.346 ns slow, 1.461 ns fast (R16)
+skew over register clock pins, flat     0.6 ns                 0.419 ns slow, 0.159 ns fast (R16)
 SRAM clock advance, a design figure     0.3 ns +/- 0.1 ns      24 of 24 in the window at slow
-                                                               (R15), reported only at fast
+                                                               (R16), reported only at fast
 ======================================  =====================  ==============================
 
 The insertion at the partition pin is what the top builds to. The top's register branch
@@ -146,7 +146,8 @@ and R15). Up to R14 the branch was balanced to 2.1 ns, taken from an earlier eng
 1.97 to 2.25 ns; the top's registers then came 0.22 ns after the engines' on the mean, and
 the input registers led the mean of all registers by 0.009 ns instead of 0.25 ns, which left
 flat hold at the header pins 0.007 ns short at the fast corner (R14,
-``runs/top_spine_replan.rst``). In R15 they lead by 0.250 ns at slow and 0.100 ns at fast.
+``runs/top_spine_replan.rst``). In R15 they lead by 0.250 ns at slow and 0.100 ns at fast, in
+R16 by 0.248 ns and 0.102 ns.
 
 The 0.6 ns skew limit is split between the levels.
 
@@ -161,10 +162,10 @@ of which the tap spread               0.12 ns     0.013 ns / 0.011 ns
 The engine's tree builder holds its register skew to 0.25 ns (90 ps at its build in R1).
 The reached column counts clock-gate pins, as the first plan did. A gate's own pin is no
 skew endpoint, since the clock-gating checks time its enable. Over register clock pins alone
-the flat skew on R15 is 0.421 ns slow and 0.157 ns fast (``make clock-report``). It counts the
-early input registers, which lead the others by 0.250 ns on the mean at slow by design;
+the flat skew on R16 is 0.419 ns slow and 0.159 ns fast (``make clock-report``). It counts the
+early input registers, which lead the others by 0.248 ns on the mean at slow by design;
 the other registers alone spread by 0.248 ns. Each engine's registers spread by 0.246 ns at
-slow in R15. In R7 the flat skew was 0.640 ns at slow, over the limit.
+slow in R16. In R7 the flat skew was 0.640 ns at slow, over the limit.
 The SRAM clock pins are kept out of the skew set and their advance is reported as a design
 figure.
 
@@ -203,13 +204,13 @@ The stage-1 bank's clock leads its registers by 0.120 ns at slow and 0.076 ns at
 R3, not 0.3 ns, which raises its need at fast to 0.45 - 0.076 + 0.05 = 0.42 ns.
 
 The specification's limit for hold buffers is under 2% of the cell area of each level and
-of the flat block. They take 0.723% of the engine's (R4), 0.921% of the top's (3,739.5 um2,
-R15) and 0.761% of the flat block's (R15); R13 had 0.796% and 0.737%. Release 1.0's top (R12) had 2.975%, most of it the
+of the flat block. They take 0.723% of the engine's (R4), 1.088% of the top's (4,477.9 um2,
+R16) and 0.793% of the flat block's (R16); R15 had 0.921% and 0.761%, R13 0.796% and 0.737%. Release 1.0's top (R12) had 2.975%, most of it the
 router's padding of ends that already met the 0.05 ns margin and cells from the tree and
 global-route stages that the routed wires did not need (``runs/top_spine_replan.rst``). R13's
 hold repair mends only the ends under the margin, and the cells that the routed paths can
 spare are taken out after the routed repair, keeping the margin and 0.02 ns, except a cell
-next to a port. R15's sign-off hold slack is +0.047 ns (R13 +0.033 ns, R12 +0.095 ns).
+next to a port. R16's sign-off hold slack is +0.035 ns (R15 +0.047 ns, R13 +0.033 ns, R12 +0.095 ns).
 
 Static IR drop
 ==============
@@ -224,12 +225,13 @@ the pins.
 Level       Budget   VDD                 VSS                 Run
 ==========  =======  ==================  ==================  =====
 pcl_engine  1.5%     0.033% (0.40 mV)    0.034% (0.41 mV)    R1
-top         1.5%     0.302% (3.62 mV)    0.287% (3.45 mV)    R15
+top         1.5%     0.303% (3.64 mV)    0.329% (3.95 mV)    R16
 ==========  =======  ==================  ==================  =====
 
 R3 read 2.268% on the top's VSS, on a layout with shorts and a grid whose north partitions'
 VSS joined the rest only through its own pins. From R8 on, the grid's TopMetal1 pair in the
-channel joins it; from R14 on the pair stands at the channel's edges (R13 read 0.37%).
+channel joins it; from R14 on the pair is set 1.82 um from the partitions' edge lines (R13 read
+0.37%, R15 0.30%).
 
 Cells and area
 ==============
@@ -259,7 +261,7 @@ block from 4 x 16,641 + 26,627 = 93,191 synthesized cells to 122,949 placed.
 Figures of the next run
 =======================
 
-The top's clock, hold-buffer and IR-drop figures come from R15, the others from R3. Take the next figures from these targets and update the tables above.
+The top's clock, hold-buffer and IR-drop figures come from R16, the others from R3. Take the next figures from these targets and update the tables above.
 
 =================================================  ================================
 Figures                                            Make target

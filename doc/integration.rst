@@ -10,8 +10,8 @@ south edges. This guide gives what you need for that. The ports and their behavi
 described in the interface description, and the timing, clock and supply budgets in the
 budgets guide (STEWARTIA-PCL budgets).
 
-The clock figures come from the last layout of the top, run R15, and the engine's from run
-R4, whose layout R11 built again unchanged. R15's top routes with no fault and its whole
+The clock figures come from the last layout of the top, run R16, and the engine's from run
+R4, whose layout R11 built again unchanged. R16's top routes with no fault and its whole
 sign-off run says SIGNOFF PASS, as does the engine's; both are summed up in the
 project's status (STEWARTIA-PCL, section Status). Figures
 marked R3 come from the top's first layout, before the spine was planned again, and are kept
@@ -133,15 +133,15 @@ your tree to the figures below, or take them from the block's Liberty views, whi
 its clock tree paths at each corner.
 
 ======================================  ===========  ===========
-Clock figure (run R15)                  slow         fast
+Clock figure (run R16)                  slow         fast
 ======================================  ===========  ===========
-mean arrival at the top's registers     3.186 ns     1.397 ns
+mean arrival at the top's registers     3.203 ns     1.402 ns
 (input registers included)
-mean arrival at the input registers     2.921 ns     1.304 ns
-earliest sink, a clock-gate pin         2.144 ns     0.964 ns
-latest sink                             3.329 ns     1.454 ns
-tap arrivals                            1.228 to     0.563 to
-                                        1.230 ns     0.567 ns
+mean arrival at the input registers     2.941 ns     1.309 ns
+earliest sink, a clock-gate pin         2.162 ns     0.972 ns
+latest sink                             3.346 ns     1.461 ns
+tap arrivals                            1.245 to     0.571 to
+                                        1.247 ns     0.574 ns
 ======================================  ===========  ===========
 
 The figures come from ``make clock-report`` and ``make tap-report``, which writes them as a
@@ -285,14 +285,14 @@ Item                                Figure                                      
 ==================================  =====================================================  ==============================
 spine congestion                    12,129 gcell tracks over at global route, 5% of the    ``make check-spine-tracks``,
                                     die over capacity, with no fault at detailed route     ``make layout-stewartia_pcl``
-                                    (R15)
+                                    (R16)
 spine track plan                    118% of the tracks planned at its busiest cut          ``make check-spine-tracks``
-                                    against 80% (R15)
+                                    against 80% (R16)
 hold buffers of release 1.0         2.975% of the top's cell area against under 2% in      ``make check-hold-buffers``
-                                    release 1.0 (R12); 0.921% in R15, signed off after it
-H-tree layers                       trunk_3 has 200 um on Metal4 near the spine, two       ``make check-htree``
-                                    branches 22 to 29 um on Metal4, and three nets run
-                                    stretches at default width (R15)
+                                    release 1.0 (R12); 1.088% in R16, signed off after it
+H-tree layers                       every trunk net on TopMetal1; west_2 lays 22.8 um of   ``make check-htree``
+                                    TopMetal1 across, and seven nets run stretches at
+                                    default width (R16)
 shapes past the outline             abstract obstruction 0.63 um below the south edge      ``make check-lef-pins``
                                     (R12)
 engine timing views                 the flow's own extraction, with the platform's via     ``make layout-pcl_engine``

@@ -40,6 +40,8 @@ V1   both           clean build, PASS    +0.255     0         +0.095     5% die 
 R13  stewartia_pcl  GDS, sign-off PASS   +0.157     0         +0.033     5% die     0        6,638,004 die  top_spine_replan.rst
 R14  stewartia_pcl  GDS, sign-off FAIL   +0.114     0         +0.054     5% die     0        6,638,004 die  top_spine_replan.rst
 R15  stewartia_pcl  GDS, sign-off PASS   +0.119     0         +0.047     5% die     0        6,638,004 die  top_spine_replan.rst
+V2   both           clean build, PASS    +0.119     0         +0.047     5% die     0        6,638,004 die  README.rst
+R16  stewartia_pcl  GDS, sign-off PASS   +0.135     0         +0.035     5% die     0        6,638,004 die  top_spine_replan.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
@@ -174,8 +176,8 @@ setup +0.157 ns, hold +0.033 ns); the two layouts before it, from commits ``b06a
 second run was stopped before DRC. A later whole sign-off run of R13 with ``--record`` said
 SIGNOFF PASS with 30 checks (``runs/signoff_r13_stewartia_pcl.txt``, static IR drop 0.37%).
 
-Run R14 is the flow of commit ``e1065cf``: the channel's TopMetal1 power pair stands at the
-channel's edges, which puts three of the four trunk nets on TopMetal1 (trial T48), and the
+Run R14 is the flow of commit ``e1065cf``: the TopMetal1 power pair is set 1.82 um from the
+partitions' edge lines, which puts three of the four trunk nets on TopMetal1 (trial T48), and the
 hold recovery keeps a hold cell next to a port. Its whole sign-off run failed the electrical
 check on scan_in[2], whose port buffer the placement repair had taken out, and its flat hold
 missed by 0.007 ns at the fast corner on header inputs.
@@ -189,6 +191,27 @@ area (flat 0.761%), and six items of the H-tree check fail (R13 ten). A CI run o
 ``7bc6061`` from a clean clone made the same top DEF and ended with 31 passed, 2 listed misses
 (the spine plan and the H-tree check) and 0 failed in 33 minutes. The engine's layout is still
 R4's, as laid out again by R11.
+
+Run V2 is ``make signoff THREADS=6`` from a clean clone of commit ``61e155e`` (R15's flow and
+records). It synthesized, laid out and checked both levels again, gave the same DEF files as
+R11's engine and R15's top, byte for byte, the same own-check figures (the spine plan and the
+H-tree check failing as listed), and SIGNOFF PASS at both levels with the record check
+compared (29 checks for the engine, 30 for the top; the lock check was not applicable, since
+that clone has no locked limits beside it). It took 80 minutes, since the router reused the
+results of steps whose inputs it had seen.
+
+Run R16 is the flow of commit ``100aab3`` on 4 threads: the H-tree's trunk, branch and stub nets
+are held to Metal5 and TopMetal1 before the global and the detailed route. Every trunk net now
+runs on TopMetal1, and the H-tree check fails on one branch laid across on TopMetal1 and on seven
+nets with stretches at default width (8 failures, R15 6; ``top_spine_replan.rst``, "The H-tree
+held to its layers"). Its whole sign-off run with ``--record`` says SIGNOFF PASS with 30 checks
+(setup +0.135 ns, hold +0.035 ns, static IR drop 0.30% on VDD and 0.33% on VSS, 110.2 mW;
+``runs/signoff_r16_stewartia_pcl.txt``). Flat timing passes (setup +0.217 ns, hold +0.069 ns),
+the hold cells take 1.088% of the top's area (flat 0.793%), the clock report gives taps within
+3 ps, insertion 3.346 and 1.461 ns, register skew 0.419 and 0.159 ns at slow and fast, with all
+24 SRAM advances in their window and the input registers 0.248 ns ahead of the mean at slow,
+and scan shift, the four-state check and bench-sim (12 of 12) pass. The spine plan and the
+H-tree check fail as listed.
 
 A CI run of ``fae64c0`` from a clean clone (4 threads) ended with 30 passed, 3 listed misses
 (the spine plan, the hold buffers and the H-tree check) and 0 failed, in about 50 minutes.

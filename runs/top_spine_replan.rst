@@ -421,8 +421,9 @@ tracks in step with the straps, counted none. A capacity cut on TopMetal1 at the
 channel's edges later left T48's global route the same to the last overflowed track, so the
 router does not take such region cuts, and the second line says nothing either way.
 
-Trial T48 stands the pair at the channel's edges, 1.82 um from each partition and 16.92 um
-apart, with the same pitch over the spine and the counters. Its global route put root,
+Trial T48 sets the pair 1.82 um from each partition's edge line and 16.92 um apart, with the
+same pitch over the spine and the counters (in the channels the layout has the pair in their
+middle instead; see "The H-tree held to its layers" below). Its global route put root,
 trunk_1 and trunk_2 on TopMetal1 and overflowed 11,600 gcell tracks (R13 12,993); the routed
 top has the three on TopMetal1 (288 to 290 um each). trunk_3 kept 102 um of Metal4 between
 its buffer near the channel's top end and the spine. The global router took it up the gcell
@@ -497,3 +498,78 @@ H-tree check. Its whole sign-off run says SIGNOFF PASS with 30 checks (setup +0.
 ``7bc6061`` from a clean clone laid out the same top DEF, byte for byte, and ended with 31
 passed, the two listed misses and 0 failed in 33 minutes.
 
+
+The H-tree held to its layers (run R16)
+---------------------------------------
+
+R15's H-tree check found trunk_3 with 200 um of Metal4 and clk_htree_east_2 and west_2 with
+22 to 29 um of Metal4. The last two stand one counter pin band (25 um) below the centre line,
+since the placer's band under each inner counter keeps their buffers out, and their nets climb
+to the line up Metal4, where the plan puts vertical clock wire on TopMetal1. The clock layer
+range of the global route binds neither router fully: R15's guide of east_2 itself runs the
+climb on Metal2 and Metal4. The trials below were each judged on the routed H-tree check.
+
+=====================================================================  ===========  ========
+Trial (4 threads)                                                      Check fails  Faults
+=====================================================================  ===========  ========
+T51: the grid's TopMetal1 offset 0.6 um west (46.0 um), so that the   5            0
+channel's trunk track at x 1,410.50 um is legal over the spine too
+T51's placed tree, global and detailed route with the 15 trunk,        1            0
+branch and stub nets held to Metal5 and TopMetal1 (no repair rounds)
+R15's placed tree, the same 15 nets held (no repair rounds)            2            0
+R15's placed tree, 20 nets held (the register, input and memory        4            0
+branches too; no repair rounds)
+T52: T51's grid, and the branch buffers on the centre line inside      --           --
+the pin bands
+R16: the flow with the 15 nets held in both routes                     8            0
+T53: R16's global route, every H-tree net routed first                 --           --
+=====================================================================  ===========  ========
+
+In T51 the global route took trunk_3 up TopMetal1 in both the channel and the spine, with a
+jog on Metal5 at the grid's boundary, but the detailed route ran 102 um of it up Metal4 at
+x 1,413.14 um beside that guide, and east_2 and west_2 kept their Metal4 climbs (25 um each);
+the grid change was not kept. Holding the nets to a layer range (the router's per-net layer
+command, reached through the router hook of ``tools/``) put every trunk, branch and stub net
+on its planned layers in each of the three routes of placed trees, with no fault. Holding the
+register, input and memory branches too gave more tapered stretches, not fewer, so only the
+15 nets are held. T52 was stopped in its detailed route once the held range had been seen to
+put the climbs on TopMetal1; the rows under the counters are cut, so its branch buffers stood
+one row (3.78 um) below the line, not on it. T53 gave the detailed route the option that routes
+the named nets first: its route was the same as R16's pass for pass (9,391, 13,001, 7,242 and
+so on), and it was stopped and not kept.
+
+Run R16 is the flow of commit ``100aab3`` (the nets held before the global route and again
+before the detailed route) on 4 threads. Its global route is R15's but for the H-tree's guides:
+the same 12,129 tracks of overflow and the same congestion report. The repair after the detailed
+route took five rounds and two more router calls (36 and then 26 faults left) before the route
+closed with no fault. Its whole sign-off run says SIGNOFF PASS with 30 checks (setup +0.135 ns,
+hold +0.035 ns, static IR drop 0.30% on VDD and 0.33% on VSS, 110.2 mW;
+``runs/signoff_r16_stewartia_pcl.txt``), and the own checks pass but for the spine plan and the
+H-tree check.
+
+===========================  ===========  ===========  ===========  ===========
+H-tree check (routed)        R13          R14          R15          R16
+===========================  ===========  ===========  ===========  ===========
+Trunk nets on plan           0 of 4       3 of 4       3 of 4       4 of 4
+Branch nets off plan         1            3            2            1
+Nets tapered beyond 5 um     5            4            3            7
+Failures                     10           8            6            8
+===========================  ===========  ===========  ===========  ===========
+
+Every trunk net of R16 runs on TopMetal1 (288 to 292 um each) with its jogs on Metal5, and
+east_2 climbs on TopMetal1 (33 um). west_2 is off plan by 22.8 um of TopMetal1 laid across,
+inside the held range but not in TopMetal1's direction. The taper failures are trunk_3 (1.2 um),
+clk_htree_centre (26.1), west_2 (55.7), inputs (124.1), registers (49.8), memories_west (78.9)
+and registers_delay_4 (8.8 um). Their cause is the one of R15's: the global route gives up the
+double-width rule of 69 nets in the crowded spine (GRT-0273), the same 69 in R15 and R16, H-tree
+nets among them, and the detailed route then draws stretches of those nets at default width
+where it finds no room. Which stretches that hits changes from route to route: R16's route
+before its repair rounds already failed six items, five of them tapers. The cure is the spine's
+open overflow (``signoff/pending``, spine_congestion); no H-tree setting tried here removes it.
+
+The grid's record above is also corrected: the offset and spacing put the TopMetal1 pair 1.82
+um from each partition's edge line, where it stands over the spine, but in both channels the
+routed layouts (R15, R16) have it in the middle, VDD at x 1,415.06 um and VSS at 1,419.62 um.
+The trunk runs at x 1,410.50 um, the legal track west of VDD. Over the spine that track lies
+1.18 um from the VDD wire, under TopMetal1's 1.64 um spacing, which is where R15's trunk_3 left
+its guide.
