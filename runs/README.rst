@@ -42,6 +42,7 @@ R14  stewartia_pcl  GDS, sign-off FAIL   +0.114     0         +0.054     5% die 
 R15  stewartia_pcl  GDS, sign-off PASS   +0.119     0         +0.047     5% die     0        6,638,004 die  top_spine_replan.rst
 V2   both           clean build, PASS    +0.119     0         +0.047     5% die     0        6,638,004 die  README.rst
 R16  stewartia_pcl  GDS, sign-off PASS   +0.135     0         +0.035     5% die     0        6,638,004 die  top_spine_replan.rst
+V3   both           clean build, PASS    +0.135     0         +0.035     5% die     0        6,638,004 die  README.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
@@ -212,6 +213,17 @@ the hold cells take 1.088% of the top's area (flat 0.793%), the clock report giv
 24 SRAM advances in their window and the input registers 0.248 ns ahead of the mean at slow,
 and scan shift, the four-state check and bench-sim (12 of 12) pass. The spine plan and the
 H-tree check fail as listed.
+
+Run V3 is ``make signoff THREADS=6`` from a clean clone of commit ``c76e701`` (R16's flow, with
+a comment of the grid corrected), brought to ``a9e3649`` before its sign-off steps so that the
+record check reads R16's figures; the commits between change only records and documents. It
+gave the same DEF files as R11's engine and R16's top, byte for byte, the same own-check
+figures (the spine plan and the H-tree check failing as listed, 8 H-tree failures), and
+SIGNOFF PASS at both levels with the record check compared (29 checks for the engine, 30 for
+the top; the lock check was not applicable there). It ran from 22:30 to 00:21 on a machine
+shared with a CI run. A CI run of ``c76e701`` from a clean clone with an empty home folder, on
+the same machine at the same time, laid out the same top DEF and ended with 31 passed, 2
+listed misses (the spine plan and the H-tree check) and 0 failed.
 
 A CI run of ``fae64c0`` from a clean clone (4 threads) ended with 30 passed, 3 listed misses
 (the spine plan, the hold buffers and the H-tree check) and 0 failed, in about 50 minutes.
