@@ -156,6 +156,9 @@ returns a result, as does a type 3 header.
 Registers
 =========
 
+Write data bits above a register's fields are ignored, and reads return them
+as 0.
+
 Top registers
 -------------
 
@@ -192,7 +195,6 @@ A comparator matches when low <= port <= high, so the reset value matches no
 port. The source port is key bits 39 to 24 and the destination port key bits 23
 to 8. The engine does not check that a comparator's select agrees with the way
 a rule uses it. A read of engine control returns {enable, default action}.
-Write data bits above the fields are ignored, and reads return them as 0.
 
 A disabled engine returns its default action with hit 0 and reads no table.
 Engines are disabled after reset until you set enable.
@@ -201,7 +203,7 @@ Trie node word
 --------------
 
 The trie banks hold 256 words of 64 bits each. Bits outside the fields are
-ignored and should be written as 0.
+ignored and should be written as 0. A read returns the whole word as written.
 
 =========  ==========================
 Bits       Field
@@ -220,7 +222,7 @@ Rule word
 
 The rule bank holds 512 words of 64 bits each. Rule i of group g is word
 4g+i, and the first matching rule of a group wins. Bits outside the fields are
-ignored and should be written as 0.
+ignored and should be written as 0. A read returns the whole word as written.
 
 =========  ===================================================
 Bits       Field
@@ -264,8 +266,9 @@ Bits      Field     Value
 63:0      data      write data
 ========  ========  ========================================================
 
-Each configuration packet sends exactly one message. An engine target with unit
-0 to 6 sends a write or read, and all other targets and units send a no-op. The
+Each configuration packet and each type 3 header sends exactly one message. An
+engine target with unit 0 to 6 sends a write or read, and all other targets and
+units, and a type 3 header, send a no-op. The
 top compares the returned message with the one sent, and a missing or different
 message sets the ring error bit.
 
@@ -307,6 +310,12 @@ result_rule     out   9      output delay 4.2 ns
 result_data     out   64     output delay 4.2 ns
 ==============  ====  =====  ==================================
 
+rst_n comes from the top's synchronizer and is synchronous to clk. It is low
+for at least 8 cycles, the key and ring inputs have no effect while it is low,
+and the first key and ring message come no earlier than the 8th cycle after it
+rises. The outputs are 0 from the second rising edge after rst_n falls until
+the reset ends.
+
 key_valid marks each packet slot, and key_cfg marks a slot that belongs to a
 configuration packet or a type 3 header. key_data is then 0 and no lookup is
 done. The engine result appears 42 cycles after the key was on its ports, for
@@ -317,7 +326,8 @@ Port           Lookup                                       Configuration slot
 =============  ===========================================  ================================
 result_valid   1                                            1
 result_hit     1 when a rule matched                        0
-result_rule    counter number of the matching rule          0
+result_rule    counter number of the matching rule, 0 when  0
+               none matched
 result_data    bits 15:0 the action, the rest 0             read data if this engine was
                                                             the read's target, else 0
 =============  ===========================================  ================================
@@ -341,8 +351,10 @@ were on the port. Where the outcome is free, the testbench accepts either.
    * - The same write and a lookup whose header came 8 or more cycles after it
      - The lookup sees the new value.
    * - The same write and a lookup whose header came 4 to 7 cycles after it
-     - Free. The lookup may see the old or the new value. Update tables
-       make-before-break, so that either gives a consistent walk.
+     - Free for each read of the word. A walk that reads the word at two
+       levels of its bank can see the old value at one and the new at the
+       other. Update tables make-before-break and rewrite no word that a walk
+       reads at two levels, so that either gives a consistent walk.
    * - Range comparator, default action or byte-select write and any lookup
      - Header order. A lookup sees the value written by all earlier headers
        and by no later one.
@@ -372,8 +384,9 @@ were on the port. Where the outcome is free, the testbench accepts either.
      - No effect. A read returns 0. The packet still takes a slot.
    
    * - Reset during a configuration write or a counter update
-     - The addressed word is lost and must be written again. All other words
-       keep their contents.
+     - A configuration write: the addressed word is lost and must be written
+       again. A lookup in flight may or may not have its hit counted. All
+       other words keep their contents.
 
 Reset
 =====
@@ -393,8 +406,7 @@ following to their reset values:
   registers.
 
 A reset does not clear the trie banks, the rule banks or the hit counters.
-Their contents survive, except the word of a write that the reset interrupts,
-and the hits of lookups in flight, which are not counted.
+What a reset does to an access in flight is given in section Ordering.
 
 Number the rising edges so that edge 0 is the first one after rst_n rises. If
 the rise is within the setup window of edge 0, the block may see it only at

@@ -311,9 +311,9 @@ after the write. A control read takes the enable bit when its message reaches th
 bubble (E+3), because an enable write of a later packet lands at that packet's
 E+4 and would otherwise reach the read before its E+40. Lookups interleave in each bank, so a table write cannot fall between
 two slots in all cases. The outcome for the lookups around a write is given in
-the interface description (section Ordering). Update tables make-before-break
-and write the pointer that links a new subtree last, so that a lookup inside
-the order-free window sees a consistent walk either way.
+the interface description (section Ordering), which also says how tables
+are updated so that a lookup inside the order-free window sees a consistent
+walk.
 
 Hit counters
 ------------
