@@ -9,6 +9,7 @@ ENGINE_FLOW := $(PNR_DIR)/pcl_engine
 TOP_FLOW := $(PNR_DIR)/stewartia_pcl
 ENGINE_RESULTS := $(ENGINE_FLOW)/results/ihp-sg13g2/pcl_engine/base
 TOP_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/stewartia_pcl/base
+ENGINE_EXTRACT_DIR := $(ENGINE_FLOW)/extract
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # layout flow of one level, with the pinned thread count
@@ -21,7 +22,7 @@ TOP_MAKE = $(FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/stewartia_pcl/config.mk WOR
 
 .PHONY: all lint bench function early place place-pcl_engine place-stewartia_pcl views-pcl_engine \
         report-pcl_engine report-stewartia_pcl check-floorplan check-floorplan-bad pictures ci clean \
-        layout layout-pcl_engine layout-stewartia_pcl signoff signoff-pcl_engine signoff-stewartia_pcl \
+        layout layout-pcl_engine extract-pcl_engine layout-stewartia_pcl signoff signoff-pcl_engine signoff-stewartia_pcl \
         equiv-final handoff own-checks views-stewartia_pcl
 
 all: layout
@@ -55,17 +56,35 @@ report-pcl_engine:
 	$(ENGINE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report
 
 # Write the partition's timing views one corner at a time, from the latest stage
+# (VIEW_SPEF_DIR, where set, names the folder of the corner parasitics)
 VIEW_SOURCE ?= 3_place
+VIEW_SPEF_DIR ?=
+ENGINE_VIEW_ARGS = VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SPEF_DIR=$(VIEW_SPEF_DIR) RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl
 views-pcl_engine:
-	$(ENGINE_MAKE) run VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=slow RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_slow
-	$(ENGINE_MAKE) run VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=typ RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_typ
-	$(ENGINE_MAKE) run VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=fast RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_fast
+	$(ENGINE_MAKE) run $(ENGINE_VIEW_ARGS) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(ENGINE_MAKE) run $(ENGINE_VIEW_ARGS) VIEW_CORNER=typ RUN_LOG_NAME_STEM=views_typ
+	$(ENGINE_MAKE) run $(ENGINE_VIEW_ARGS) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
 
-# Lay out the engine to GDS and write its views from the routed layout
+# The engine's own SPEF and timing views stay the flow's extraction, which the
+# top's layout reads. A step of its own then extracts the routed engine as the
+# sign-off corners read it, with the top's capacitance factors, into
+# ENGINE_EXTRACT_DIR: 6_final.spef (typical), 6_final_slow.spef and
+# 6_final_fast.spef, for flat timing, the clock report and the hand-off.
+ENGINE_CAP_SCALE := slow 1.12 fast 0.88
+
+# Lay out the engine to GDS, extract it and write its views from the routed layout
 layout-pcl_engine: $(BUILD_DIR)/synth/pcl_engine/synth.v
 	@echo "layout: pcl_engine to GDS"
 	$(ENGINE_MAKE) SKIP_REPORT_METRICS=1 finish
-	$(MAKE) --no-print-directory report-pcl_engine views-pcl_engine VIEW_SOURCE=6_final
+	$(MAKE) --no-print-directory extract-pcl_engine
+	$(MAKE) --no-print-directory report-pcl_engine views-pcl_engine VIEW_SOURCE=6_final VIEW_SPEF_DIR=$(ENGINE_EXTRACT_DIR)
+
+extract-pcl_engine:
+	@test -f $(ENGINE_RESULTS)/6_final.odb || { echo "extract: $(ENGINE_RESULTS)/6_final.odb is missing, run make layout-pcl_engine"; exit 1; }
+	rm -f $(ENGINE_EXTRACT_DIR)/6_final*.spef
+	$(ENGINE_MAKE) run RCX_RULES_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  CORNER_CAP_SCALE="$(ENGINE_CAP_SCALE)" EXTRACT_SPEF=$(ENGINE_EXTRACT_DIR)/6_final.spef \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/extract_routed.tcl RUN_LOG_NAME_STEM=extract
 
 # The flow's final report of the top estimates the wires from the global route.
 # A step of its own then extracts the routed top as the sign-off corners read
@@ -121,7 +140,7 @@ views-stewartia_pcl:
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_MODES := func scan_shift scan_capture
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.tsv
-ENGINE_VIEW_RUN = $(ENGINE_MAKE) run VIEW_SOURCE=6_final RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl
+ENGINE_VIEW_RUN = $(ENGINE_MAKE) run VIEW_SOURCE=6_final VIEW_SPEF_DIR=$(ENGINE_EXTRACT_DIR) RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/partition_views.tcl
 
 # $(call handoff_file,SOURCE,FILE,VIEW,LEVEL,CORNER OR MODE,TARGET)
 define handoff_file
@@ -131,18 +150,8 @@ define handoff_file
 	@echo "handoff: $(2) from $(1)"
 endef
 
-# The engine's own SPEF and views stay the flow's extraction, which the top's
-# layout reads. For the hand-off the routed engine is extracted once more as
-# the sign-off corners read it, with the top's capacitance factors.
-ENGINE_HANDOFF_SPEF := $(ENGINE_FLOW)/handoff/6_final.spef
-ENGINE_CAP_SCALE := slow 1.12 fast 0.88
-
 handoff: views-stewartia_pcl
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	$(ENGINE_MAKE) run RCX_RULES_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	  CORNER_CAP_SCALE="$(ENGINE_CAP_SCALE)" EXTRACT_SPEF=$(ENGINE_HANDOFF_SPEF) \
-	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/extract_routed.tcl RUN_LOG_NAME_STEM=handoff_extract > /dev/null || \
-	  { echo "handoff: pcl_engine extraction FAILED, see $(ENGINE_FLOW)/logs/ihp-sg13g2/pcl_engine/base/handoff_extract.log"; exit 1; }
 	@for mode in $(HANDOFF_MODES); do \
 	  $(ENGINE_VIEW_RUN) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_MODE_SDC=$(PROJECT_DIR)/constraints/pcl_engine/$$mode.sdc \
 	    RUN_LOG_NAME_STEM=handoff_$$mode > /dev/null || \
@@ -154,7 +163,7 @@ handoff: views-stewartia_pcl
 	done
 	@{ echo "# STEWARTIA-PCL hand-off views"; \
 	  echo "# The SPEF files read the wires as the sign-off corners do: the technology LEF's via resistance, capacitance x1.12 at slow and x0.88 at fast."; \
-	  echo "# The engine's SPEF files are extracted for the hand-off in the same way. Its Liberty views come from the flow's own extraction (the platform's via resistance, nominal capacitance), which the top's layout reads: estimates."; \
+	  echo "# The engine's SPEF files are extracted by its layout in the same way, and its Liberty views are written from them, one corner a session."; \
 	  echo "# Liberty views have no port drivers. Mode constraints hold the drivers and loads, with the port budgets tied to the slow corner's registers."; \
 	  printf 'file\tview\tlevel\tcorner or mode\tsource\ttarget\n'; } > $(HANDOFF_MANIFEST)
 	$(call handoff_file,$(TOP_RESULTS)/6_final.gds,stewartia_pcl.gds,gds with the four partitions merged,stewartia_pcl,all,layout-stewartia_pcl)
@@ -172,9 +181,9 @@ handoff: views-stewartia_pcl
 	$(call handoff_file,$(TOP_RESULTS)/6_final_slow.spef,stewartia_pcl_slow.spef,spef,stewartia_pcl,slow,layout-stewartia_pcl)
 	$(call handoff_file,$(TOP_RESULTS)/6_final.spef,stewartia_pcl_typ.spef,spef,stewartia_pcl,typ,layout-stewartia_pcl)
 	$(call handoff_file,$(TOP_RESULTS)/6_final_fast.spef,stewartia_pcl_fast.spef,spef,stewartia_pcl,fast,layout-stewartia_pcl)
-	$(call handoff_file,$(ENGINE_FLOW)/handoff/6_final_slow.spef,pcl_engine_slow.spef,spef,pcl_engine,slow,handoff)
-	$(call handoff_file,$(ENGINE_FLOW)/handoff/6_final.spef,pcl_engine_typ.spef,spef,pcl_engine,typ,handoff)
-	$(call handoff_file,$(ENGINE_FLOW)/handoff/6_final_fast.spef,pcl_engine_fast.spef,spef,pcl_engine,fast,handoff)
+	$(call handoff_file,$(ENGINE_EXTRACT_DIR)/6_final_slow.spef,pcl_engine_slow.spef,spef,pcl_engine,slow,layout-pcl_engine)
+	$(call handoff_file,$(ENGINE_EXTRACT_DIR)/6_final.spef,pcl_engine_typ.spef,spef,pcl_engine,typ,layout-pcl_engine)
+	$(call handoff_file,$(ENGINE_EXTRACT_DIR)/6_final_fast.spef,pcl_engine_fast.spef,spef,pcl_engine,fast,layout-pcl_engine)
 	$(call handoff_file,$(TOP_RESULTS)/6_final.def,stewartia_pcl.def,def,stewartia_pcl,all,layout-stewartia_pcl)
 	$(call handoff_file,$(ENGINE_RESULTS)/6_final.def,pcl_engine.def,def,pcl_engine,all,layout-pcl_engine)
 	$(call handoff_file,$(TOP_RESULTS)/stewartia_pcl_func.sdc,stewartia_pcl_func.sdc,sdc,stewartia_pcl,func,handoff)

@@ -1,10 +1,16 @@
 # Flat timing and clock reports over both levels
 
+# Each session reads, at both levels, the SPEF of its own corner as the sign-off
+# corners read the wires: the top's from its layout's extraction step, and the
+# engine's from its layout's extraction step (ENGINE_EXTRACT_DIR), not the
+# flow's own extraction that the top's layout reads.
 FLAT_DIR ?= $(BUILD_DIR)/flat
 FLAT_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
-FLAT_ENGINE_SPEF ?= $(ENGINE_RESULTS)/6_final.spef
+FLAT_ENGINE_SPEF_slow ?= $(ENGINE_EXTRACT_DIR)/6_final_slow.spef
+FLAT_ENGINE_SPEF_fast ?= $(ENGINE_EXTRACT_DIR)/6_final_fast.spef
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_SPEF_slow ?= $(TOP_RESULTS)/6_final_slow.spef
+FLAT_TOP_SPEF_fast ?= $(TOP_RESULTS)/6_final_fast.spef
 FLAT_ENGINE_SPEFS ?=
 FLAT_STA ?= sta
 FLAT_TIMEOUT ?= 3600
@@ -12,10 +18,10 @@ FLAT_MODES := func scan_shift scan_capture
 FLAT_CORNERS := slow fast
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(addprefix $(mode)_,$(FLAT_CORNERS)))
 
-# inputs handed to every session and to the failure cases
-FLAT_INPUTS = FLOW_HOME=$(FLOW_HOME) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
-  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ENGINE_SPEFS='$(FLAT_ENGINE_SPEFS)'
-FLAT_RUN = timeout $(FLAT_TIMEOUT) env $(FLAT_INPUTS) $(FLAT_STA) -no_splash -threads $(THREADS) -exit
+# inputs handed to a session of corner $(1)
+flat_inputs = FLOW_HOME=$(FLOW_HOME) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF_$(1)) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) FLAT_ENGINE_SPEFS='$(FLAT_ENGINE_SPEFS)'
+flat_run = timeout $(FLAT_TIMEOUT) env $(call flat_inputs,$(1)) $(FLAT_STA) -no_splash -threads $(THREADS) -exit
 
 .PHONY: flat-timing clock-report flat-timing-bad clock-report-bad
 
@@ -40,7 +46,7 @@ flat-session-%:
 	@echo "flat-timing: $* started"
 	@session=$*; start=$$(date +%s); \
 	FLAT_MODE=$${session%_*} FLAT_CORNER=$${session##*_} FLAT_OUT=$(FLAT_DIR)/timing \
-	  $(FLAT_RUN) $(PROJECT_DIR)/scripts/flat_timing.tcl > $(FLAT_DIR)/timing/$*.log 2>&1; \
+	  $(call flat_run,$(lastword $(subst _, ,$*))) $(PROJECT_DIR)/scripts/flat_timing.tcl > $(FLAT_DIR)/timing/$*.log 2>&1; \
 	status=$$?; \
 	grep -E '^flat_timing: (FAIL|PASS|parasitics|summary)' $(FLAT_DIR)/timing/$*.log | sed 's/^flat_timing/flat-timing: $*/'; \
 	echo "flat-timing: $* ended with exit $$status after $$(( $$(date +%s) - start )) s"; \
@@ -70,7 +76,7 @@ clock-session-%:
 	@rm -f $(CLOCK_DIR)/clock_$*.row $(CLOCK_DIR)/clock_$*.data
 	@start=$$(date +%s); \
 	FLAT_CORNER=$* FLAT_OUT=$(CLOCK_DIR) \
-	  $(FLAT_RUN) $(PROJECT_DIR)/scripts/clock_report.tcl > $(CLOCK_DIR)/clock_$*.log 2>&1; \
+	  $(call flat_run,$*) $(PROJECT_DIR)/scripts/clock_report.tcl > $(CLOCK_DIR)/clock_$*.log 2>&1; \
 	status=$$?; \
 	grep -E '^clock_report: (sinks|early input|tap spread|insertion|skew|SRAM clock|parasitics|summary|FAIL|PASS)' \
 	  $(CLOCK_DIR)/clock_$*.log | sed 's/^clock_report/clock-report: $*/'; \
@@ -84,7 +90,8 @@ clock-session-%:
 TAP_REPORT ?= $(PROJECT_DIR)/runs/tap_arrival.rst
 RUN_NAME ?=
 RUN_COMMIT ?= $(shell git -C $(PROJECT_DIR) rev-parse --short HEAD 2>/dev/null)
-CLOCK_INPUTS = $(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
+CLOCK_INPUTS = $(FLAT_ENGINE_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(FLAT_ENGINE_SPEF_$(corner)) $(FLAT_TOP_SPEF_$(corner))) \
+  $(FLAT_TOP_NETLIST) \
   $(PROJECT_DIR)/scripts/clock_report.tcl $(PROJECT_DIR)/scripts/flat_timing.tcl
 
 .PHONY: tap-report tap-report-names
@@ -101,14 +108,18 @@ $(CLOCK_DIR)/clock_%.data: $(wildcard $(CLOCK_INPUTS))
 	-@$(MAKE) --no-print-directory clock-session-$*
 	@test -f $@ || { echo "tap-report: FAIL, the $* corner wrote no figures, see $(CLOCK_DIR)/clock_$*.log"; exit 1; }
 
-# Show both checks failing on bad inputs
-FLAT_CASE_VARS = FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
-  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_STA=$(FLAT_STA) \
+# Show both checks failing on bad inputs. The cases run at the slow corner; the
+# typical-SPEF case also hands a fast session the typical files.
+FLAT_CASE_VARS = FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF_slow) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_slow) FLAT_STA=$(FLAT_STA) \
   FLAT_TIMEOUT=$(FLAT_TIMEOUT) THREADS=$(THREADS) FLAT_CASE_OUT=$(FLAT_DIR)/cases
 
 flat-timing-bad:
 	@$(MAKE) --no-print-directory -C tests/cases/flat_missing_spef check $(FLAT_CASE_VARS)
 	@$(MAKE) --no-print-directory -C tests/cases/flat_partial_spef check $(FLAT_CASE_VARS)
+	@$(MAKE) --no-print-directory -C tests/cases/flat_typical_spef check $(FLAT_CASE_VARS) \
+	  FLAT_TOP_TYPICAL_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_ENGINE_FLOW_SPEF=$(ENGINE_RESULTS)/6_final.spef \
+	  FLAT_ENGINE_SPEF_FAST=$(FLAT_ENGINE_SPEF_fast) FLAT_TOP_SPEF_FAST=$(FLAT_TOP_SPEF_fast)
 
 clock-report-bad:
 	@$(MAKE) --no-print-directory -C tests/cases/clock_late_tap check $(FLAT_CASE_VARS) \

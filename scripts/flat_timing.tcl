@@ -81,6 +81,37 @@ if {[llength $missing]} {
   stop "missing input: [join [lsort -unique $missing] {, }]"
 }
 
+# Hold every SPEF to the session's corner. The corner files, extracted as the
+# sign-off corners read the wires, name their corner in a comment after the
+# C_UNIT line of the header; the typical file and the flow's own extraction
+# name none.
+proc spef_corner {file} {
+  set channel [open $file]
+  set corner ""
+  set count 0
+  while {[gets $channel line] >= 0 && [incr count] <= 40} {
+    if {[regexp {^//\s*corner\s+(\S+):} $line -> corner]} {
+      break
+    }
+    if {[string match {\*NAME_MAP*} $line] || [string match {\*PORTS*} $line] || [string match {\*D_NET*} $line]} {
+      break
+    }
+  }
+  close $channel
+  return $corner
+}
+set spef_files [concat [list top $top_spef] $engine_spefs]
+foreach {level file} $spef_files {
+  set found [spef_corner $file]
+  if {$found ne $corner} {
+    stop "SPEF of $level, $file, is not extracted for the $corner corner\
+      (its header names [expr {$found eq "" ? "no corner" : "the $found corner"}])"
+  }
+}
+foreach {level file} $spef_files {
+  note "parasitics of $level from $file ($corner corner)"
+}
+
 # Read the libraries and link both levels
 set start [clock seconds]
 foreach library $libraries {

@@ -35,7 +35,9 @@ proc kit_cut_resistance { lef } {
 
 # Extract with the technology LEF's via resistance into SPEF, then write a copy
 # for each corner of SCALES (a list of corner and capacitance factor) beside it,
-# named ROOT_CORNER.spef. Returns a list of corner and file.
+# named ROOT_CORNER.spef, with a comment after its C_UNIT line that names the
+# corner, so that a reader can tell the corner's file from the typical one.
+# Returns a list of corner and file.
 proc corner_parasitics { label rules spef scales } {
   set tech [ord::get_db_tech]
   set cuts [kit_cut_resistance $::env(TECH_LEF)]
@@ -60,7 +62,8 @@ proc corner_parasitics { label rules spef scales } {
     set done 0
     while { [gets $in line] >= 0 } {
       if { !$done && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit] } {
-        set line "*C_UNIT [expr {$value * $scale}] $unit"
+        set line "*C_UNIT [expr {$value * $scale}] $unit\n// corner $corner: via resistance\
+          of the technology LEF, capacitance x$scale"
         set done 1
       }
       puts $out $line

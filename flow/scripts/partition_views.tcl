@@ -10,15 +10,25 @@ foreach library $libraries {
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
 # Read the extracted wires of a routed stage, this corner's where the level has
-# them, or estimate them
+# them, or estimate them. VIEW_SPEF_DIR names the folder of a level whose
+# corner files, extracted as the sign-off corners read the wires, stand beside
+# its results; the files must then be there.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
-set corner_spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE)_$corner.spef
+set spef_dir $::env(RESULTS_DIR)
+if {[info exists ::env(VIEW_SPEF_DIR)] && $::env(VIEW_SPEF_DIR) ne ""} {
+  set spef_dir $::env(VIEW_SPEF_DIR)
+}
+set spef $spef_dir/$::env(VIEW_SOURCE).spef
+set corner_spef $spef_dir/$::env(VIEW_SOURCE)_$corner.spef
 if {[file exists $corner_spef]} {
   set spef $corner_spef
 }
+if {$spef_dir ne $::env(RESULTS_DIR) && ![file exists $spef]} {
+  error "partition views: $spef is missing"
+}
 set routed [file exists $spef]
 if {$routed} {
+  puts "partition views: $corner parasitics from $spef"
   read_spef $spef
 }
 set ::clock_tree_built $routed

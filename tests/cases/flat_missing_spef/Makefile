@@ -4,9 +4,9 @@ CASE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(CASE_DIR)/../../..)
 PNR_DIR ?= $(PROJECT_DIR)/build/pnr
 FLAT_ENGINE_NETLIST ?= $(PNR_DIR)/pcl_engine/results/ihp-sg13g2/pcl_engine/base/6_final.v
-FLAT_ENGINE_SPEF ?= $(PNR_DIR)/pcl_engine/results/ihp-sg13g2/pcl_engine/base/6_final.spef
+FLAT_ENGINE_SPEF ?= $(PNR_DIR)/pcl_engine/extract/6_final_slow.spef
 FLAT_TOP_NETLIST ?= $(PNR_DIR)/stewartia_pcl/results/ihp-sg13g2/stewartia_pcl/base/6_final.v
-FLAT_TOP_SPEF ?= $(PNR_DIR)/stewartia_pcl/results/ihp-sg13g2/stewartia_pcl/base/6_final.spef
+FLAT_TOP_SPEF ?= $(PNR_DIR)/stewartia_pcl/results/ihp-sg13g2/stewartia_pcl/base/6_final_slow.spef
 FLAT_STA ?= sta
 FLAT_TIMEOUT ?= 3600
 THREADS ?= 4
