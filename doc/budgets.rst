@@ -32,9 +32,9 @@ header window      hdr_valid, hdr_type, hdr_tag, hdr_data        west   in     3
 pass-through in    pt_in                                         west   in     4.2        0
 results            res_valid, res_type, res_tag, res_action      east   out    3.5        0
 pass-through out   pt_out                                        east   out    3.8        0
-test inputs        scan_in, scan_en, test_mode                   east   in     3.1        0
-scan outputs       scan_out                                      east   out    3.5        0
-reset              rst_n                                         east   in     7.69       none
+test inputs        scan_in, scan_en, test_mode                   south  in     3.1        0
+scan outputs       scan_out                                      south  out    3.5        0
+reset              rst_n                                         south  in     7.69       none
 =================  ============================================  =====  =====  =========  =========
 
 The test pins take the header and result budgets in function, so that the chain ends
@@ -93,7 +93,7 @@ ring hop between two engines, 7.44 - 2 x 3.24   0.96
 
 The 0.96 ns of a ring hop covers about 2 mm of wire between the pins of two engines that
 both use their whole budget. rst_n comes from the top's synchronizer register and takes the
-same 4.2 ns. The test pins are wired from the top's east pins, which adds up to 1.5 ns to
+same 4.2 ns. The test pins are wired from the top's south pins, which adds up to 1.5 ns to
 the top's own budget: 3.1 + 1.5 = 4.6 ns in, 3.5 + 1.5 = 5.0 ns out, and 8.0 + 1.5 = 9.5 ns
 in the scan modes.
 

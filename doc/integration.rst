@@ -34,7 +34,7 @@ south channel              x 1,404.48 to 1,429.44 um, between the two south
 =========================  ======================================================
 
 Place the block unrotated or mirrored. Its pins follow the kit's preferred directions,
-Metal3 and Metal5 across the west and east edges and Metal4 for clk across the south edge,
+Metal3 and Metal5 across the west and east edges and Metal2 and Metal4 across the south edge,
 and a quarter turn would put them against the tracks.
 
 Pins
@@ -53,21 +53,22 @@ west   980.20 to 1,106.51        hdr_data[159:0]                              16
 west   1,107.51 to 1,234.83      pt_in[263:0]                                 264
 west   1,235.83 to 1,362.14      hdr_data[319:160], hdr_valid,                171
                                  hdr_type[1:0], hdr_tag[7:0]
-east   980.20 to 1,106.51        rst_n, scan_en, test_mode, scan_in[11:0],    27
-                                 scan_out[11:0]
 east   1,107.51 to 1,234.83      pt_out[263:0]                                264
 east   1,235.83 to 1,362.14      res_valid, res_type[1:0], res_tag[7:0],      75
                                  res_action[63:0]
-south  x 1,416.96 (R12)          clk, on Metal4                               1
+south  x 1,416.96                clk, on Metal4                               1
+south  x 1,406.88 to 1,413.60    rst_n, scan_en, test_mode, scan_in[11:0],    27
+       and 1,422.24 to 1,427.04  scan_out[11:0], on Metal2 and Metal4
 =====  ========================  ===========================================  =====
 
-That is 595 pins on the west edge, 366 on the east edge and clk alone on the south edge.
+That is 595 pins on the west edge, 339 on the east edge and 28 on the south edge.
 The west and east pins are on Metal3 and Metal5. The pin constraints split each bus into
 groups, and a group keeps to one layer: hdr_data in four groups of 80 bits (the last one
 with hdr_valid, hdr_type and hdr_tag), pt_in and pt_out in two halves of 132 bits each, and
 the results in one group. The pass-through runs straight across the spine, with pt_in and
-pt_out in the same band and bit order. The reset and test pins share the east edge with
-the results, below the pass-through.
+pt_out in the same band and bit order. The clock, reset and test pins stand
+at the south edge in the channel between the two south partitions, clk at its middle and the
+others on either side of it, two to a place on Metal2 and Metal4, 0.96 um apart.
 
 The exact position and layer of each pin come from the block's abstract. On R12's abstract
 ``make check-lef-pins`` found all 962 signal pins on the die edge, on their side and layer.
@@ -116,8 +117,9 @@ Keep your own cells and wires outside the outline, with the kit's spacing rules 
 shapes that reach past it. In run R3 a TopMetal1 supply strap of the south channel, at
 x 1,417.34 um, starts 0.63 um below the south edge, and the abstract's obstruction
 reaches the same 0.63 um below the outline (``make check-lef-pins`` notes it). In the GDS
-of R3, NWell reaches 0.24 um past the west and east edges. The clk pin lies at the mouth
-of the 24.96 um channel between the two south partitions, so bring its wire in from below.
+of R3, NWell reaches 0.24 um past the west and east edges. The clk, reset and test
+pins lie at the mouth of the 24.96 um channel between the two south partitions, so bring
+their wires in from below.
 
 Clock
 =====
@@ -188,8 +190,8 @@ and clock gate itself. The port budgets of the scan modes are in the budgets gui
 (section Top ports).
 
 The block has twelve mux-D scan chains, four in the top and two in each engine. Chain k
-runs from scan_in[k] to scan_out[k], and the pins are on the east edge below the
-pass-through (see Pins).
+runs from scan_in[k] to scan_out[k], and the pins are at the south edge beside clk (see
+Pins).
 
 ======  ==========  ======
 Chain   Level       Flops

@@ -491,10 +491,10 @@ west, lower band                       hdr_data[159:0]
 west, middle band                      pt_in
 west, upper band                       hdr_data[319:160], hdr_valid, hdr_type,
                                        hdr_tag
-east, lower band                       rst_n, scan_en, test_mode, scan_in, scan_out
 east, middle band                      pt_out
 east, upper band                       res_valid, res_type, res_tag, res_action
-south, middle of the channel           clk
+south, middle of the channel           clk, rst_n, scan_en, test_mode, scan_in,
+                                       scan_out
 partition, port edge                   all engine ports but the ring, clk at the
                                        middle
 partition, east edge                   ring_in_valid, ring_in_data,
@@ -504,12 +504,11 @@ partition, east edge                   ring_in_valid, ring_in_data,
 The pass-through runs along the middle band in the same bit order on both
 edges. A pin group keeps to one layer, so each bus of the spine is split into
 halves, one on Metal3 and one on Metal5. The west edge carries 595 pins, the
-east edge 366 and the south edge clk alone. A band of about 127 um offers about
+east edge 339 and the south edge 28. A band of about 127 um offers about
 300 tracks per layer, and no group has more than 132 pins, so the pins fit at
-every other track. The reset and test ports stand below the pass-through on the
-east edge, where the spine has tracks to spare. In the south channel they would
-run up beside the clock trunk and cross the ring hop between the south
-partitions.
+every other track. The reset and test ports stand beside clk in the south
+channel, on Metal2 and Metal4, kept 1.92 um clear of the partitions. Their wires
+run up the channel to the spine, which no ring wire enters.
 
 The engine's ring ports stand at the east end of its south edge, which lies in
 the middle of the spine in all four copies. Ring input bit i (Metal2) and ring

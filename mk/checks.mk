@@ -59,7 +59,7 @@ BAD_CASES := $(PROJECT_DIR)/tests/cases
 check-top-floorplan-bad:
 	$(call layout_to_def,$(TOP_LAYOUT),stewartia_pcl)
 	$(call layout_to_def,$(ENGINE_LAYOUT),pcl_engine)
-	@for case in top_floorplan_rotated_counter top_floorplan_wide_channel; do \
+	@for case in top_floorplan_rotated_counter top_floorplan_wide_channel top_floorplan_test_pin_east; do \
 	  $(MAKE) --no-print-directory -C $(BAD_CASES)/$$case check PROJECT_DIR=$(PROJECT_DIR) \
 	    TOP_DEF=$(call layout_def,$(TOP_LAYOUT),stewartia_pcl) \
 	    ENGINE_DEF=$(call layout_def,$(ENGINE_LAYOUT),pcl_engine) LEF_FILES="$(CHECK_LEFS)" \

@@ -39,8 +39,8 @@ set engine_plan {
 set counter_plan {0 MX 1 R180 2 MY 3 R0}
 set port_sides {
   west {hdr_* pt_in*}
-  east {res_* pt_out* rst_n scan_en test_mode scan_in* scan_out*}
-  south {clk}
+  east {res_* pt_out*}
+  south {clk rst_n scan_en test_mode scan_in* scan_out*}
 }
 
 # Read the settings

@@ -57,8 +57,11 @@ set_io_pin_constraint -region right:[expr {$band_top + 1}]-$high \
 set middle [expr {round(($channel_left + $channel_right) / 2 / 0.48) * 0.48}]
 place_pin -pin_name clk -layer Metal4 -location [list $middle 0] -pin_size {0.2 1.0} -force_to_die_boundary
 
-# Reset and test ports below the pass-through on the east, where the spine has
-# tracks to spare. In the south channel they ran up beside the clock trunk and
-# crossed the ring hop between the south partitions.
-set_io_pin_constraint -region right:$low-[expr {$band_bottom - 1}] \
+# Reset and test ports beside clk in the south channel, on its vertical layers,
+# kept one pin pitch clear of the partitions on either side. Their wires run up
+# the channel to the spine, where the top's reset synchronizer and scan chain
+# ends and the partitions' test pins beside their clk pins take them.
+set test_left [expr {$channel_left + 1.92}]
+set test_right [expr {$channel_right - 1.92}]
+set_io_pin_constraint -region bottom:$test_left-$test_right \
   -pin_names [get_ports {rst_n scan_en test_mode scan_in* scan_out*}]
