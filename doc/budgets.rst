@@ -100,24 +100,23 @@ in the scan modes.
 Flat confirmation
 -----------------
 
-``make flat-timing`` times both routed netlists together with their extracted wires in
-every mode at the slow and fast corners, and reports the paths that cross a partition pin
-by kind. Run R3 gives the figures below in function.
+``make flat-timing`` times both routed netlists together in every mode at the slow and fast
+corners, each session on both levels' SPEF of its own corner as the sign-off corners read the
+wires, and reports the paths that cross a partition pin by kind. Run R17 gives the figures
+below in function.
 
 =================  ===============  ===============  ==============  ==============
 Paths              Setup slow (ns)  Setup fast (ns)  Hold slow (ns)  Hold fast (ns)
 =================  ===============  ===============  ==============  ==============
-top to engine      -0.419 (1)       +2.418           +0.692          +0.237
-engine to top      -0.243 (2)       +2.792           +0.746          +0.286
-engine to engine   +3.428           +5.803           +1.145          +0.416
+top to engine      +1.650           +3.248           +0.840          +0.234
+engine to top      +0.820           +2.867           +0.379          +0.176
+engine to engine   +4.317           +6.285           +0.875          +0.305
 =================  ===============  ===============  ==============  ==============
 
-Numbers in parentheses count the endpoints that miss. The top-to-engine miss runs from
-scan_in[11] to the first flop of u_engine3's ring chain, and the engine-to-top misses run
-from u_engine0's result_valid to the address register of hit counter 0. Both lie on R3's
-unfinished route. In the scan modes every crossing path has at least +0.694 ns of setup and
-+0.237 ns of hold. The flat run therefore confirms the budgets for hold in every mode, for
-the ring and for setup in the scan modes, but not yet for setup in function.
+In the scan modes every crossing path has at least +1.425 ns of setup at slow, on the path
+from rst_n through the top's reset tree into each engine's, and the same hold as in function.
+The flat run confirms the budgets for setup and hold in every mode. In run R3, on typical
+parasitics and an unfinished route, two crossings missed setup in function.
 
 Clock
 =====
@@ -130,24 +129,24 @@ engine's insertion. Paths between the levels therefore see matched clocks.
 ======================================  =====================  ==============================
 Quantity                                Budget                 Reached
 ======================================  =====================  ==============================
-tap spread over the four clk pins       120 ps                 3 ps slow, 3 ps fast (R16)
-tap arrival, clk pin to partition pin   set by the H-tree      1.245 to 1.247 ns slow (R16)
-engine insertion, its pin to registers  1.93 ns                1.932 ns mean, slow (R16)
-insertion, clk pin to any sink          at most 5.1 ns         3.346 ns slow, 1.461 ns fast (R16)
-skew over register clock pins, flat     0.6 ns                 0.419 ns slow, 0.159 ns fast (R16)
-SRAM clock advance, a design figure     0.3 ns +/- 0.1 ns      24 of 24 in the window at slow
-                                                               (R16), reported only at fast
+tap spread over the four clk pins       120 ps                 9 ps slow, 2 ps fast (R17)
+tap arrival, clk pin to partition pin   set by the H-tree      1.302 to 1.311 ns slow (R17)
+engine insertion, its pin to registers  1.93 ns                2.005 ns mean, slow (R17)
+insertion, clk pin to any sink          at most 5.1 ns         3.538 ns slow, 1.480 ns fast (R17)
+skew over register clock pins, flat     0.6 ns                 0.541 ns slow, 0.224 ns fast (R17)
+SRAM clock advance, a design figure     0.3 ns +/- 0.1 ns      23 of 24 in the window at slow
+                                                               (R17), reported only at fast
 ======================================  =====================  ==============================
 
 The insertion at the partition pin is what the top builds to. The top's register branch
 is balanced to a tap plus 1.93 ns (``ENGINE_CLOCK_INSERTION``), the mean arrival of the
-engine's registers after its partition pin in the flat clock report (1.85 to 2.10 ns, runs R14
-and R15). Up to R14 the branch was balanced to 2.1 ns, taken from an earlier engine tree of
+engine's registers after its partition pin in the flat clock report of runs R14 and R15 (1.85
+to 2.10 ns), which read typical parasitics. On each corner's parasitics the mean is 2.005 ns at
+slow (R17), and the top's registers arrive 0.04 ns after the engines' on the mean. Up to R14 the branch was balanced to 2.1 ns, taken from an earlier engine tree of
 1.97 to 2.25 ns; the top's registers then came 0.22 ns after the engines' on the mean, and
 the input registers led the mean of all registers by 0.009 ns instead of 0.25 ns, which left
 flat hold at the header pins 0.007 ns short at the fast corner (R14,
-``runs/top_spine_replan.rst``). In R15 they lead by 0.250 ns at slow and 0.100 ns at fast, in
-R16 by 0.248 ns and 0.102 ns.
+``runs/top_spine_replan.rst``). In R17 they lead by 0.316 ns at slow and 0.164 ns at fast.
 
 The 0.6 ns skew limit is split between the levels.
 
@@ -162,10 +161,10 @@ of which the tap spread               0.12 ns     0.013 ns / 0.011 ns
 The engine's tree builder holds its register skew to 0.25 ns (90 ps at its build in R1).
 The reached column counts clock-gate pins, as the first plan did. A gate's own pin is no
 skew endpoint, since the clock-gating checks time its enable. Over register clock pins alone
-the flat skew on R16 is 0.419 ns slow and 0.159 ns fast (``make clock-report``). It counts the
-early input registers, which lead the others by 0.248 ns on the mean at slow by design;
-the other registers alone spread by 0.248 ns. Each engine's registers spread by 0.246 ns at
-slow in R16. In R7 the flat skew was 0.640 ns at slow, over the limit.
+the flat skew on R17 is 0.541 ns slow and 0.224 ns fast (``make clock-report``). It counts the
+early input registers, which lead the others by 0.316 ns on the mean at slow by design;
+the other registers alone spread by 0.296 ns. Each engine's registers spread by 0.287 ns at
+slow in R17. In R7 the flat skew was 0.640 ns at slow, over the limit.
 The SRAM clock pins are kept out of the skew set and their advance is reported as a design
 figure.
 
@@ -204,13 +203,13 @@ The stage-1 bank's clock leads its registers by 0.120 ns at slow and 0.076 ns at
 R3, not 0.3 ns, which raises its need at fast to 0.45 - 0.076 + 0.05 = 0.42 ns.
 
 The specification's limit for hold buffers is under 2% of the cell area of each level and
-of the flat block. They take 0.723% of the engine's (R4), 1.088% of the top's (4,477.9 um2,
-R16) and 0.793% of the flat block's (R16); R15 had 0.921% and 0.761%, R13 0.796% and 0.737%. Release 1.0's top (R12) had 2.975%, most of it the
+of the flat block. They take 0.723% of the engine's (R4), 0.803% of the top's (3,218.7 um2,
+R17) and 0.738% of the flat block's (R17). Release 1.0's top (R12) had 2.975%, most of it the
 router's padding of ends that already met the 0.05 ns margin and cells from the tree and
 global-route stages that the routed wires did not need (``runs/top_spine_replan.rst``). R13's
 hold repair mends only the ends under the margin, and the cells that the routed paths can
 spare are taken out after the routed repair, keeping the margin and 0.02 ns, except a cell
-next to a port. R16's sign-off hold slack is +0.035 ns (R15 +0.047 ns, R13 +0.033 ns, R12 +0.095 ns).
+next to a port. R17's sign-off hold slack is +0.041 ns.
 
 Static IR drop
 ==============
@@ -225,7 +224,7 @@ the pins.
 Level       Budget   VDD                 VSS                 Run
 ==========  =======  ==================  ==================  =====
 pcl_engine  1.5%     0.033% (0.40 mV)    0.034% (0.41 mV)    R1
-top         1.5%     0.303% (3.64 mV)    0.329% (3.95 mV)    R16
+top         1.5%     0.329% (3.95 mV)    0.334% (4.01 mV)    R17
 ==========  =======  ==================  ==================  =====
 
 R3 read 2.268% on the top's VSS, on a layout with shorts and a grid whose north partitions'
@@ -261,7 +260,7 @@ block from 4 x 16,641 + 26,627 = 93,191 synthesized cells to 122,949 placed.
 Figures of the next run
 =======================
 
-The top's clock, hold-buffer and IR-drop figures come from R16, the others from R3. Take the next figures from these targets and update the tables above.
+The top's clock, hold-buffer and IR-drop figures come from R17, the others from R3. Take the next figures from these targets and update the tables above.
 
 =================================================  ================================
 Figures                                            Make target

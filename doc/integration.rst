@@ -10,9 +10,9 @@ south edges. This guide gives what you need for that. The ports and their behavi
 described in the interface description, and the timing, clock and supply budgets in the
 budgets guide (STEWARTIA-PCL budgets).
 
-The clock figures come from the last layout of the top, run R16, and the engine's from run
-R4, whose layout R11 built again unchanged. R16's top routes with no fault and its whole
-sign-off run says SIGNOFF PASS, as does the engine's; both are summed up in the
+The clock figures come from the last layout of the top, run R17, and the engine's from run
+R4, whose layout R11 and R17 built again unchanged. R17's top routes with no fault and its
+whole sign-off run says SIGNOFF PASS, as does the engine's; both are summed up in the
 project's status (STEWARTIA-PCL, section Status). Figures
 marked R3 come from the top's first layout, before the spine was planned again, and are kept
 where no later sign-off run has replaced them. Take new ones from the make targets named with
@@ -70,7 +70,7 @@ pt_out in the same band and bit order. The clock, reset and test pins stand
 at the south edge in the channel between the two south partitions, clk at its middle and the
 others on either side of it, two to a place on Metal2 and Metal4, 0.96 um apart.
 
-The exact position and layer of each pin come from the block's abstract. On R12's abstract
+The exact position and layer of each pin come from the block's abstract. On R17's abstract
 ``make check-lef-pins`` found all 962 signal pins on the die edge, on their side and layer.
 
 ``make check-lef-pins`` reads the abstract and fails if any pin lies off the die edge or
@@ -103,8 +103,8 @@ VDD    TopMetal2  47       y = 35 + 50k, k = 0 to 46   4.0
 Join your grid to these straps. The abstract also lists the ends of the Metal1 rails that
 touch the west and east edges as VDD and VSS shapes. Do not connect to them. Inside the
 block the top's grid joins each partition's TopMetal1 supply pins, and the SRAMs' array
-supply joins VDD. The sign-off command estimates 122.4 mW in function at the typical corner
-for the bench's workload in run R3, without glitch power.
+supply joins VDD. The sign-off command estimates 109.7 mW in function at the typical corner
+for the bench's workload in run R17, without glitch power.
 
 The block routes signals on Metal2 to TopMetal1 and keeps TopMetal2 for the supply straps.
 Its abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the
@@ -124,7 +124,7 @@ their wires in from below.
 Clock
 =====
 
-clk is on Metal4 at x 1,416.00 um on the south edge. A root buffer beside the pin drives
+clk is on Metal4 at x 1,416.96 um on the south edge. A root buffer beside the pin drives
 the block's H-tree, which reaches the four partition clk pins (the taps), the top's
 register branch and an input branch. The input branch clocks the header and pass-through
 input registers 0.25 ns ahead of the register branch, so that their hold at the pins needs
@@ -135,15 +135,15 @@ your tree to the figures below, or take them from the block's Liberty views, whi
 its clock tree paths at each corner.
 
 ======================================  ===========  ===========
-Clock figure (run R16)                  slow         fast
+Clock figure (run R17)                  slow         fast
 ======================================  ===========  ===========
-mean arrival at the top's registers     3.203 ns     1.402 ns
+mean arrival at the top's registers     3.350 ns     1.388 ns
 (input registers included)
-mean arrival at the input registers     2.941 ns     1.309 ns
-earliest sink, a clock-gate pin         2.162 ns     0.972 ns
-latest sink                             3.346 ns     1.461 ns
-tap arrivals                            1.245 to     0.571 to
-                                        1.247 ns     0.574 ns
+mean arrival at the input registers     3.011 ns     1.262 ns
+earliest sink, a clock-gate pin         2.258 ns     0.984 ns
+latest sink                             3.538 ns     1.480 ns
+tap arrivals                            1.302 to     0.567 to
+                                        1.311 ns     0.569 ns
 ======================================  ===========  ===========
 
 The figures come from ``make clock-report`` and ``make tap-report``, which writes them as a
@@ -266,12 +266,10 @@ corner, without port drivers, so that a driver's delay does not enter every arc.
 SPEF files read the wires as the sign-off corners do: the via resistance of the kit's
 technology LEF (the platform's RC settings give a tenth of it), and the capacitance of the
 kit's one extraction model, taken as is at typ, with 12% added at slow (max RC) and 12% taken
-off at fast (min RC). The block's Liberty views are written from them. ``make handoff``
-extracts the routed partition in the same way for its SPEF files. The partition's Liberty
-views, which the top's layout reads, come from the flow's own extraction, with the
-platform's via resistance and the nominal capacitance: their figures are estimates,
-optimistic at slow on long wires. The partition's own sign-off extracts its wires afresh and
-passes. The mode constraints are written from the routed layout with the
+off at fast (min RC). The block's Liberty views are written from them. ``make
+layout-pcl_engine`` extracts the routed partition in the same way, and the partition's SPEF
+files and Liberty views, which the top's layout reads, come from that extraction. The mode
+constraints are written from the routed layout with the
 drivers and loads of the specification, and their port budgets are tied to a register whose
 arrival lies nearest the mean at the slow corner.
 
@@ -285,24 +283,18 @@ figure.
 ==================================  =====================================================  ==============================
 Item                                Figure                                                 Next figure from
 ==================================  =====================================================  ==============================
-spine congestion                    12,129 gcell tracks over at global route, 5% of the    ``make check-spine-tracks``,
+spine congestion                    9,222 gcell tracks over at global route, 4% of the     ``make check-spine-tracks``,
                                     die over capacity, with no fault at detailed route     ``make layout-stewartia_pcl``
-                                    (R16)
-spine track plan                    118% of the tracks planned at its busiest cut          ``make check-spine-tracks``
-                                    against 80% (R16)
-hold buffers of release 1.0         2.975% of the top's cell area against under 2% in      ``make check-hold-buffers``
-                                    release 1.0 (R12); 1.088% in R16, signed off after it
-H-tree layers                       every trunk net on TopMetal1; west_2 lays 22.8 um of   ``make check-htree``
-                                    TopMetal1 across, and seven nets run stretches at
-                                    default width (R16)
+                                    (R17)
+spine track plan                    113% of the tracks planned at its busiest cut          ``make check-spine-tracks``
+                                    against 80% (R17)
+H-tree rule                         every trunk, branch and stub net on its planned        ``make check-htree``
+                                    layers; three register and counter branch nets run
+                                    stretches at default width (R17)
 shapes past the outline             abstract obstruction 0.63 um below the south edge      ``make check-lef-pins``
-                                    (R12)
-engine timing views                 the flow's own extraction, with the platform's via     ``make layout-pcl_engine``
-                                    resistance and nominal capacitance: estimates (R11)
+                                    (R17)
 ==================================  =====================================================  ==============================
 
-The top routes with no fault from run R9 on. R12's whole sign-off run passes every check,
-setup (+0.255 ns) and hold (+0.095 ns) in every mode and corner among them. Both levels' SPEF
-files and the top's timing views read the wires as sign-off's corners do; the engine's timing
-views do not, so treat the engine's slow view as optimistic on its longest wires (its own
-sign-off passes with +0.593 ns of setup).
+The top routes with no fault from run R9 on. R17's whole sign-off run passes every check,
+setup (+0.138 ns) and hold (+0.041 ns) in every mode and corner among them. Both levels' SPEF
+files and timing views read the wires as sign-off's corners do.

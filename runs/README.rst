@@ -43,6 +43,9 @@ R15  stewartia_pcl  GDS, sign-off PASS   +0.119     0         +0.047     5% die 
 V2   both           clean build, PASS    +0.119     0         +0.047     5% die     0        6,638,004 die  README.rst
 R16  stewartia_pcl  GDS, sign-off PASS   +0.135     0         +0.035     5% die     0        6,638,004 die  top_spine_replan.rst
 V3   both           clean build, PASS    +0.135     0         +0.035     5% die     0        6,638,004 die  README.rst
+T54  stewartia_pcl  GDS, own checks      -0.172 fl  -0.172    +0.059 fl  5% die     0        6,638,004 die  flat_corners.rst
+R17  pcl_engine     GDS, sign-off PASS   +0.593     0         +0.075     --         0        1,362,626 die  flat_corners.rst
+R17  stewartia_pcl  GDS, sign-off PASS   +0.138     0         +0.041     4% die     0        6,638,004 die  flat_corners.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
@@ -224,6 +227,25 @@ the top; the lock check was not applicable there). It ran from 22:30 to 00:21 on
 shared with a CI run. A CI run of ``c76e701`` from a clean clone with an empty home folder, on
 the same machine at the same time, laid out the same top DEF and ended with 31 passed, 2
 listed misses (the spine plan and the H-tree check) and 0 failed.
+
+Trial T54 is R16's flow with the reset and test pins at the south middle, on the engine's views
+from its own extraction. Flat timing, now on each corner's parasitics at both levels, missed
+setup by 0.172 ns in both scan modes at slow on the path from rst_n through the top's and
+u_engine2's reset trees, which the top alone had met on the engine's view (``flat_corners.rst``).
+Its WNS and hold columns are the flat timing's.
+
+Run R17 is the flow of commit ``501faab`` on 4 threads: the reset and test pins at the south
+middle, and the engine's timing views written from its corner files. The engine's layout is
+R11's; its whole sign-off run says SIGNOFF PASS with 30 checks and R11's figures, the record
+check compared (``signoff_r17_pcl_engine.txt``). The top's whole sign-off run with ``--record``
+says SIGNOFF PASS with 30 checks (setup +0.138 ns, hold +0.041 ns, static IR drop 0.33% on VDD
+and VSS, 109.7 mW; ``signoff_r17_stewartia_pcl.txt``). On each corner's parasitics flat timing
+passes (setup +0.118 ns in function and +1.425 ns in the scan modes at slow, hold +0.062 ns at
+fast), and the clock report gives taps within 9 and 2 ps, insertion 3.538 and 1.480 ns and
+register skew 0.541 and 0.224 ns at slow and fast, with one SRAM advance of 24 outside its window
+at slow. The hold cells take 0.803% of the top's area (flat 0.738%). The floorplan checks, scan
+shift, the four-state check, bench-sim (12 of 12) and both routed equivalence proofs pass; the
+spine plan (113%) and the H-tree check (3 failures) fail as listed.
 
 A CI run of ``fae64c0`` from a clean clone (4 threads) ended with 30 passed, 3 listed misses
 (the spine plan, the hold buffers and the H-tree check) and 0 failed, in about 50 minutes.

@@ -18,16 +18,16 @@ pcl_engine,wire_length_um,1.84686e+06
 stewartia_pcl,bench_cycles,6416
 stewartia_pcl,bench_latency_cycles,49
 stewartia_pcl,bench_packet_mpps,32.51
-stewartia_pcl,cell_area_um2,417880
+stewartia_pcl,cell_area_um2,407084
 stewartia_pcl,core_area_um2,6.63086e+06
 stewartia_pcl,die_area_um2,6.638e+06
 stewartia_pcl,excepted_endpoints,4
 stewartia_pcl,exceptions,4
-stewartia_pcl,hold_slack_ns,0.035372
+stewartia_pcl,hold_slack_ns,0.040582
 stewartia_pcl,max_delays_ns,7.69
 stewartia_pcl,period_ns,7.69
-stewartia_pcl,power_mw,110.187
-stewartia_pcl,setup_slack_ns,0.135436
+stewartia_pcl,power_mw,109.719
+stewartia_pcl,setup_slack_ns,0.1379
 stewartia_pcl,synth_cells,19711
 stewartia_pcl,timed_endpoints,31645
-stewartia_pcl,wire_length_um,3.3089e+06
+stewartia_pcl,wire_length_um,3.22949e+06
