@@ -311,10 +311,11 @@ result_data     out   64     output delay 4.2 ns
 ==============  ====  =====  ==================================
 
 rst_n comes from the top's synchronizer and is synchronous to clk. It is low
-for at least 8 cycles, the key and ring inputs have no effect while it is low,
-and the first key and ring message come no earlier than the 8th cycle after it
-rises. The outputs are 0 from the second rising edge after rst_n falls until
-the reset ends.
+for at least 7 cycles (the block's rst_n is low for at least 8, and the
+synchronizer may miss the first edge), and the first key and ring message come
+no earlier than the 8th cycle after it rises. The engine registers rst_n once,
+so from the second rising edge after rst_n falls to the first rising edge after
+it rises the key and ring inputs have no effect and the outputs are 0.
 
 key_valid marks each packet slot, and key_cfg marks a slot that belongs to a
 configuration packet or a type 3 header. key_data is then 0 and no lookup is
