@@ -497,7 +497,7 @@ south, middle of the channel           clk, rst_n, scan_en, test_mode, scan_in,
                                        scan_out
 partition, port edge                   all engine ports but the ring, clk at the
                                        middle
-partition, east edge                   ring_in_valid, ring_in_data,
+partition, east end of the port edge   ring_in_valid, ring_in_data,
                                        ring_out_valid, ring_out_data
 =====================================  ============================================
 
