@@ -46,6 +46,7 @@ V3   both           clean build, PASS    +0.135     0         +0.035     5% die 
 T54  stewartia_pcl  GDS, own checks      -0.172 fl  -0.172    +0.059 fl  5% die     0        6,638,004 die  flat_corners.rst
 R17  pcl_engine     GDS, sign-off PASS   +0.593     0         +0.075     --         0        1,362,626 die  flat_corners.rst
 R17  stewartia_pcl  GDS, sign-off PASS   +0.138     0         +0.041     4% die     0        6,638,004 die  flat_corners.rst
+V4   both           clean build, PASS    +0.138     0         +0.041     4% die     0        6,638,004 die  README.rst
 ===  =============  ===================  =========  ========  =========  =========  =======  =============  ========================
 
 Runs P2 and P3 rest on a stand-in abstract and timing view of the engine with the planned
@@ -246,6 +247,16 @@ register skew 0.541 and 0.224 ns at slow and fast, with one SRAM advance of 24 o
 at slow. The hold cells take 0.803% of the top's area (flat 0.738%). The floorplan checks, scan
 shift, the four-state check, bench-sim (12 of 12) and both routed equivalence proofs pass; the
 spine plan (113%) and the H-tree check (3 failures) fail as listed.
+
+Run V4 is ``make signoff THREADS=6`` from a clean clone of commit ``0ee1770`` (R17's flow and
+records). It gave R11's engine DEF and R17's top DEF byte for byte, the same own-check figures
+(flat timing and the clock report passing on each corner's parasitics, the spine plan and the
+H-tree check failing as listed, 3 H-tree failures), and SIGNOFF PASS at both levels with the
+record check compared (29 checks for the engine, 30 for the top; the lock check was not
+applicable there). It took 73 minutes beside a CI run. A CI run of ``1a7d5c2`` (R17's flow)
+from a clean clone with an empty home folder, on the same machine at the same time, laid out
+the same DEF files and the same engine views and ended with 31 passed, 2 listed misses (the
+spine plan and the H-tree check) and 0 failed, in 33 minutes.
 
 A CI run of ``fae64c0`` from a clean clone (4 threads) ended with 30 passed, 3 listed misses
 (the spine plan, the hold buffers and the H-tree check) and 0 failed, in about 50 minutes.
