@@ -512,7 +512,7 @@ climb on Metal2 and Metal4. The trials below were each judged on the routed H-tr
 =====================================================================  ===========  ========
 Trial (4 threads)                                                      Check fails  Faults
 =====================================================================  ===========  ========
-T51: the grid's TopMetal1 offset 0.6 um west (46.0 um), so that the   5            0
+T51: the grid's TopMetal1 offset 0.6 um west (46.0 um), so that the    5            0
 channel's trunk track at x 1,410.50 um is legal over the spine too
 T51's placed tree, global and detailed route with the 15 trunk,        1            0
 branch and stub nets held to Metal5 and TopMetal1 (no repair rounds)
