@@ -65,11 +65,12 @@ views-pcl_engine:
 	$(ENGINE_MAKE) run $(ENGINE_VIEW_ARGS) VIEW_CORNER=typ RUN_LOG_NAME_STEM=views_typ
 	$(ENGINE_MAKE) run $(ENGINE_VIEW_ARGS) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
 
-# The engine's own SPEF and timing views stay the flow's extraction, which the
-# top's layout reads. A step of its own then extracts the routed engine as the
-# sign-off corners read it, with the top's capacitance factors, into
-# ENGINE_EXTRACT_DIR: 6_final.spef (typical), 6_final_slow.spef and
-# 6_final_fast.spef, for flat timing, the clock report and the hand-off.
+# A step of its own extracts the routed engine as the sign-off corners read it,
+# with the top's capacitance factors, into ENGINE_EXTRACT_DIR: 6_final.spef
+# (typical), 6_final_slow.spef and 6_final_fast.spef. The engine's timing views
+# are written from these files, one corner a session, and the top's layout and
+# sign-off read those views. Flat timing, the clock report and the hand-off
+# read the corner SPEF files.
 ENGINE_CAP_SCALE := slow 1.12 fast 0.88
 
 # Lay out the engine to GDS, extract it and write its views from the routed layout

@@ -267,9 +267,10 @@ SPEF files read the wires as the sign-off corners do: the via resistance of the 
 technology LEF (the platform's RC settings give a tenth of it), and the capacitance of the
 kit's one extraction model, taken as is at typ, with 12% added at slow (max RC) and 12% taken
 off at fast (min RC). The block's Liberty views are written from them. ``make
-layout-pcl_engine`` extracts the routed partition in the same way, and the partition's SPEF
-files and Liberty views, which the top's layout reads, come from that extraction. The mode
-constraints are written from the routed layout with the
+layout-pcl_engine`` extracts the routed partition in the same way. The partition's Liberty
+views are written from those SPEF files, one corner a session, and the top's layout and
+sign-off read these views. Flat timing, the clock report and the hand-off read the
+partition's SPEF files. The mode constraints are written from the routed layout with the
 drivers and loads of the specification, and their port budgets are tied to a register whose
 arrival lies nearest the mean at the slow corner.
 

@@ -2,8 +2,8 @@
 
 # Each session reads, at both levels, the SPEF of its own corner as the sign-off
 # corners read the wires: the top's from its layout's extraction step, and the
-# engine's from its layout's extraction step (ENGINE_EXTRACT_DIR), not the
-# flow's own extraction that the top's layout reads.
+# engine's from its layout's extraction step (ENGINE_EXTRACT_DIR), from which
+# the engine's timing views that the top's layout and sign-off read are written.
 FLAT_DIR ?= $(BUILD_DIR)/flat
 FLAT_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
 FLAT_ENGINE_SPEF_slow ?= $(ENGINE_EXTRACT_DIR)/6_final_slow.spef

@@ -10,9 +10,9 @@ foreach library $libraries {
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
 # Read the extracted wires of a routed stage, this corner's where the level has
-# them, or estimate them. VIEW_SPEF_DIR names the folder of a level whose
-# corner files, extracted as the sign-off corners read the wires, stand beside
-# its results; the files must then be there.
+# them, or estimate them. VIEW_SPEF_DIR names the folder that holds a level's
+# corner files, extracted as the sign-off corners read the wires, where they
+# stand apart from its results; the files must then be there.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef_dir $::env(RESULTS_DIR)
 if {[info exists ::env(VIEW_SPEF_DIR)] && $::env(VIEW_SPEF_DIR) ne ""} {
